@@ -1,0 +1,505 @@
+Lantana-FETX specification
+==========================
+
+Lantana-FETX (``fetx``) is the transmit shim of one 400G FlexE port group. It
+takes client frames from the MAC egress on a 512-bit segment bus, encodes them
+into IEEE 802.3 clause 82 64B/66B blocks, buffers each client in a statically
+partitioned region of a banked SRAM, and maps the client streams onto the 80
+calendar slots of four 100G FlexE instances. Each instance leaves on its own
+source-synchronous lane of 132 data bits, a valid bit and a forwarded clock.
+
+The block is one level, top module ``fetx``, implemented on ASAP7 at
+1.35 GHz. Port timing, register layout and the behaviour seen at the ports are
+in the interface description. This document gives the functions and the
+internal structure that the RTL implements.
+
+Parameters and sizes
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``CLIENTS``
+     - set from trial synthesis, range 8 to 40
+     - client contexts (client numbers 0 to CLIENTS-1)
+   * - ``BANKS``
+     - 8
+     - SRAM banks, each two ``fakeregfile_128x64`` macros
+   * - ``BUFFER_BLOCKS``
+     - 2048
+     - block payloads in the SRAM (8 banks of 256)
+   * - ``REGION_UNIT``
+     - 16 blocks
+     - granularity of region base and size
+   * - ``RA_DEPTH``
+     - 8
+     - read-ahead queue lanes per client, one per bank
+   * - ``INSTANCES``
+     - 4
+     - FlexE instances and lanes
+   * - ``SLOTS``
+     - 80
+     - 5G calendar slots, 20 per instance
+   * - ``WALK_WIDTH``
+     - 5
+     - walk positions decided per core cycle
+   * - ``LANE_FIFO_BLOCKS``
+     - 32
+     - blocks in each lane FIFO
+
+Clients are numbered by ``mac_client``. A segment for a client number of
+``CLIENTS`` or above is discarded and counted in the global drop counter.
+
+Block formats
+-------------
+
+Every block is held inside the design as 65 bits: a control flag (1 for a
+control block) and a 64-bit payload. Payload byte *n* is bits
+``[8n+7:8n]``, and byte 0 is sent first. For a control block byte 0 is the
+block type. Seven-bit control codes, where a block type has them, are packed
+from payload bit 8 upwards, code *i* in bits ``[8+7i+6:8+7i]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Flag
+     - Type byte
+     - Rest of the payload
+   * - Data (D)
+     - 0
+     - none
+     - eight data bytes
+   * - Start (S0)
+     - 1
+     - 0x78
+     - bytes 1 to 6 are 0x55, byte 7 is 0xD5 (preamble and SFD)
+   * - Terminate (T\ *k*, *k* = 0..7)
+     - 1
+     - 0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1, 0xFF
+     - bytes 1 to *k* carry the last *k* frame bytes, all other bits are 0
+       (idle codes)
+   * - Idle (I)
+     - 1
+     - 0x1E
+     - all 0 (eight idle codes)
+   * - Error (E)
+     - 1
+     - 0x1E
+     - eight error codes 0x1E, so bits [63:8] are 0x3C78F1E3C78F1E
+   * - Overhead, first block (O)
+     - 1
+     - 0x4B
+     - see `Overhead`_
+
+On a lane a block is 66 bits. Bits ``[1:0]`` are the sync header, 2'b10 for a
+data block and 2'b01 for a control block (bit 0 is sent first, so the header
+reads 01 and 10 in transmission order as in clause 82). Bits ``[65:2]`` carry
+the payload. Blocks are not scrambled, because the PHY's PCS scrambles.
+
+Client stream
+-------------
+
+A client's frames become one block stream. A frame is the bytes from the
+destination address to the FCS, as the MAC sends them. For each frame the
+encoder emits:
+
+1. one S0 block,
+2. D blocks while eight or more frame bytes remain,
+3. one T\ *k* block with the last *k* = 0..7 bytes,
+4. one I block (the gap block).
+
+So every S0 block starts on a block boundary, and the gap between frames is
+the characters after the terminate character in the T block plus the gap block,
+9 to 16 characters. The gap block is the only deletable block. It is marked
+deletable when the T block before it is T0 to T3, which leaves at least five
+characters of gap if it is deleted.
+
+A frame that has lost a segment (see `Ingress and region charge`_) is closed by
+one E block in place of its T and I blocks. Its partial block is dropped.
+
+Rate adaptation
+~~~~~~~~~~~~~~~
+
+Client rate and slot rate are matched in three places.
+
+* Deletion. The buffer writer drops a deletable gap block when the client's
+  region holds at least ``DELETE_THRESHOLD`` blocks (register, in blocks).
+* Insertion. The placement sends an I block in a client's slot when the client
+  is at a frame boundary and its next block is not available in time.
+* Hold. Mid-frame, when a block is in the region but not yet in the read-ahead
+  queue and cannot be brought in time, the placement holds the whole walk group
+  for a cycle.
+
+When the client is mid-frame and its region holds no further block, the
+placement sends an E block in the slot and counts an underrun for the client.
+
+MAC segment bus
+---------------
+
+The bus is a valid/ready bus on ``core_clk``. A segment transfers when
+``mac_valid`` and ``mac_ready`` are both high at a rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``mac_client[5:0]``
+     - client number
+   * - ``mac_data[511:0]``
+     - segment bytes, byte *n* in bits ``[8n+7:8n]``, packed from byte 0
+   * - ``mac_empty[5:0]``
+     - unused bytes at the end of the segment, so 64 - ``mac_empty`` bytes are
+       valid (at least one)
+   * - ``mac_start[1:0]``
+     - bit *i* marks start *i*
+   * - ``mac_start_pos[11:0]``
+     - byte position of start *i* in bits ``[6i+5:6i]``, the first byte of a
+       frame
+   * - ``mac_end[1:0]``
+     - bit *i* marks end *i*
+   * - ``mac_end_pos[11:0]``
+     - byte position of end *i* in bits ``[6i+5:6i]``, the last byte of a frame
+   * - ``mac_err[1:0]``
+     - bit *i* marks the frame closed by end *i* as errored
+   * - ``mac_pause[CLIENTS-1:0]``
+     - output, one bit per client
+
+Rules for the MAC:
+
+* Starts and ends are used in order of their index. Start 1 is used only with
+  start 0, end 1 only with end 0, and ``start_pos[0] < start_pos[1]``,
+  ``end_pos[0] < end_pos[1]``.
+* Within a segment a client's frame marks alternate as the client's frame state
+  requires: an end only inside a frame, a start only outside one, and an end
+  and the next start never on the same byte.
+* All marked positions are valid bytes. Bytes outside a frame (before a start
+  or after an end) are ignored.
+* A frame may be of any length from one byte.
+* ``mac_pause[c]`` asserted at edge *e* means the MAC sends no segment for
+  client *c* at edge *e* + ``PAUSE_REACTION`` or later while it stays high.
+  ``PAUSE_REACTION`` is 4 core cycles.
+
+A frame marked errored by ``mac_err`` is sent with its T block replaced by an E
+block (and its gap block kept), so the receiver sees an errored frame.
+
+Ingress and region charge
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Ingress registers the bus at the west edge. A two-entry skid buffer lets
+``mac_ready`` come from a register. ``mac_ready`` is also forced low while the
+core reset is active.
+
+Each segment is charged against its client's region as it leaves the skid
+buffer, with the largest block count it can yield::
+
+   charge = ceil((valid_bytes + 7) / 8) + 2 * ends + starts + 1
+
+The charge is held in the client's in-flight count until the buffer writer
+writes the segment's blocks, when the charge is released and the blocks
+written are added to the region fill. The free space of a client is::
+
+   free = region_size - fill - in_flight
+
+A segment whose charge exceeds its client's free space is discarded and counted
+in the client's drop counter, and the client's frame is marked damaged. Later
+segments of that client are discarded up to the next frame start, which is
+closed as described in `Client stream`_. Segments are never stalled for lack of
+region space, so one full client cannot stop the others.
+
+``mac_pause[c]`` is a register, high when ``free`` is below
+``PAUSE_THRESHOLD`` = (``PAUSE_REACTION`` + 3) x 16 = 112 blocks, the charge of
+every segment that can still arrive after the pause is seen. It is also high
+for a client with no region (size 0) and during the core reset.
+
+The smallest useful region is therefore 112 blocks plus the blocks that a
+client needs buffered to ride across its slot spacing, rounded up to 128 blocks
+(8 units). Forty clients of 48 blocks (3 units) fit in 2048 blocks, but run
+with ``mac_pause`` high except when their region is nearly empty, so they
+carry traffic only with a MAC that sends a segment at most every
+``PAUSE_REACTION`` cycles. Sixteen clients of 128 blocks fill the buffer.
+
+Encoder
+-------
+
+The encoder takes one segment a cycle and emits words of up to eight blocks of
+one client, each with a deletable flag. It keeps for each client the partial
+block (up to seven bytes and their count), the in-frame flag and the damaged
+flag. A segment that yields more than eight blocks takes two cycles, and the
+ingress holds the next segment meanwhile. Blocks of one client leave in stream
+order, and words of different clients may interleave.
+
+The pipeline is at most five stages. A client's context is forwarded from the
+later stages to a following segment of the same client, so back-to-back
+segments of one client run at full rate.
+
+Buffer writer and banks
+-----------------------
+
+Block address *a* (0 to 2047) lives in bank *a* mod 8, row *a* div 8, macro
+(*row* mod 2) of the bank, at macro address *row* div 2. A region has a base
+and a size, both multiples of 16 blocks, so a wrap keeps bank and macro order.
+
+The writer takes a word, drops deletable gap blocks when the region fill is at
+or above ``DELETE_THRESHOLD``, packs the rest, and writes them at the client's
+tail, one per bank. A written block is readable by the refill from the next
+cycle. Each bank also keeps the control flag of each of its 256 blocks in flops
+beside the macros, so a macro stores only the 64-bit payload.
+
+Each bank is behind ``fetx_sram_bank``, whose two macros are behind
+``fetx_sram_wrap``.
+
+Read path
+---------
+
+The read path turns the region contents into the blocks placed in the slots.
+Cycle *t* below is a core cycle.
+
+Per-client pointers
+~~~~~~~~~~~~~~~~~~~
+
+Each client has four block pointers, counted modulo its region size:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pointer
+     - Advanced by
+     - Meaning
+   * - tail *T*
+     - writer
+     - next address to be written
+   * - fetch *F*
+     - refill scheduler
+     - next address to be read from the banks into the queue
+   * - decided *D*
+     - placement decision
+     - next block to be given a slot
+   * - read *R*
+     - queue read
+     - next block to be read out of the queue
+
+*R* <= *D* and *R* <= *F* <= *T* always hold, counting from *R*. Region
+space is released when a block is fetched, so ``fill`` is *T* - *F*.
+
+Read-ahead queues
+~~~~~~~~~~~~~~~~~
+
+Each client has a queue of eight lanes of 65 bits. Block address *a* always
+goes to lane *a* mod 8, from bank *a* mod 8, so a bank's read data is wired to
+lane *b* of every client and only the write enable selects the client.
+
+Refill scheduler
+~~~~~~~~~~~~~~~~
+
+Each cycle the scheduler selects at most one client for a refill. A refill
+selected in cycle *s* presents its addresses to the macros in cycle *s* + 1,
+and the data is written into the queue lanes at the end of cycle *s* + 2. It
+fetches the blocks from *F* up to, but not including, the smaller of *T* and
+*D* + 8, with *T*, *F* and *D* as they stand at the start of cycle *s*. Lanes of
+blocks below *D* are read out no later than cycle *s* + 2, so no unread block
+is overwritten.
+
+The client is chosen in this order:
+
+1. the client that the decision in cycle *s* reserved (below),
+2. otherwise, among clients with blocks to fetch, those with *F* = *D* first,
+   and among equals round robin from the last client served.
+
+Placement and the walk
+~~~~~~~~~~~~~~~~~~~~~~
+
+The walk visits positions in calendar order. One calendar round is instance 0
+(its overhead position when due, then slots 0 to 19), then instances 1, 2 and
+3, so a client's blocks are placed in the order of slot numbers
+20 x instance + slot, the order in which a FlexE receiver rebuilds the client.
+A round has 80 positions, or 84 when overhead is due.
+
+Each cycle the decision stage takes the next five positions (a group may span
+two instances) and decides each as a client block, an I block, an E block or an
+overhead block, or holds the whole group. For the *j*-th position of client *c*
+in the group, the block is *D* + *j*:
+
+* it is covered if it is below *F*, or if the client holds this cycle's
+  reservation,
+* a client whose first uncovered block is below *T* takes the reservation if it
+  is still free in this cycle (lowest group position first),
+* a covered block is decided as the client's block,
+* a block at or above *T* (not written) is an I block at a frame boundary and an
+  E block with an underrun mid-frame,
+* an uncovered block that is written is an I block at a frame boundary and
+  holds the group mid-frame.
+
+A client is at a frame boundary when no block of it is decided and not yet read
+out, and the last block of it read out of the queue was a T, I or E block. An
+unassigned slot carries an E block.
+
+A group is also held when an enabled lane's FIFO lacks room for the group's
+writes to that lane, counting writes decided and not yet done. Writes to a
+disabled lane are dropped and its room is not checked.
+
+*D* of each client advances by the number of its blocks decided in the cycle,
+up to five, in a one-cycle loop.
+
+Pipeline from decision to lane FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - *t*
+     - decision of group *t* (and reservation of the refill of cycle *t* + 1)
+   * - *t* + 1
+     - refill addresses to the macros
+   * - *t* + 2
+     - macro read, queue write
+   * - *t* + 3
+     - queue read, first select stage
+   * - *t* + 4
+     - second select stage, type code to payload
+   * - *t* + 5
+     - lane FIFO write
+
+Six cycles from decision to lane FIFO write, within the seven allowed. A
+block-type code travels with each position (client, overhead, idle, error).
+The 65-bit stages load only for client and overhead blocks.
+
+Overhead
+~~~~~~~~
+
+Each instance sends one overhead block before a calendar round every
+``OH_PERIOD`` rounds (register, 1023 by default, so one block in 20,461). Eight
+overhead blocks form an overhead frame, 32 frames a multiframe. Block *k* of
+frame *f* of instance *i*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - *k*
+     - Flag
+     - Payload bytes 0 to 7
+   * - 0
+     - 1
+     - 0x4B; byte 1 = {5'b0, RPF = 0, OMF, C}; bytes 2 and 3 =
+       ``GROUP_ID[7:0]``, ``GROUP_ID[15:8]``; byte 4 = 0x05 (O code);
+       byte 5 = *i* + 1; bytes 6 and 7 = 0
+   * - 1
+     - 0
+     - byte 0 = calendar A entry, byte 1 = calendar B entry of slot *f* of
+       instance *i* (0 for *f* >= 20); bytes 2 to 7 = 0
+   * - 2
+     - 0
+     - bytes 0 to 5 = 0; byte 6 = CRC[15:8], byte 7 = CRC[7:0]
+   * - 3 to 7
+     - 0
+     - 0
+
+C is the calendar in use (0 for A), OMF is bit 4 of *f*. The CRC is CRC-16 with
+polynomial 0x1021, initial value 0xFFFF, no final inversion, most significant
+bit first, over the 21 bytes block 0 bytes 1 to 7, block 1 bytes 0 to 7 and
+block 2 bytes 0 to 5.
+
+A calendar entry is 8 bits, bit 6 = assigned and bits 5:0 = client.
+
+Calendar switch
+~~~~~~~~~~~~~~~
+
+``CAL_SELECT`` names the calendar wanted. The walk switches to it at the first
+round of the next multiframe, and C changes in the same overhead frame.
+Calendar entries may be written at any time. A write to the calendar in use
+takes effect at the next position that reads it.
+
+Lane FIFOs and lanes
+--------------------
+
+Each lane FIFO holds 32 blocks, with a two-bit type code per block (client or
+overhead payload, idle, error). It is written up to five blocks a cycle on
+``core_clk`` and read two blocks a lane cycle on ``lane<n>_tx``. Both pointers
+are Gray coded and cross through synchronizer wrappers. Payload flops are
+written only for payload types.
+
+Both pointers reset while the core reset, the phy reset or the lane's disable
+is active, each reaching the other side through its own synchronizer. While a
+lane's FIFO is in reset the walk drops its writes and ignores its fill.
+
+One alignment-marker gap counter on the ungated ``phy_tx_clk`` serves all
+lanes. It counts lane cycles from the phy reset. For ``AM_LENGTH`` lane cycles
+out of every ``AM_PERIOD`` (registers, 10 and 163,840 by default, so 20 blocks
+in 327,680) every lane holds ``lane<n>_valid`` low, reads nothing and drives
+data 0.
+
+A lane that comes out of reset or is enabled sends fill blocks (two E blocks a
+cycle, valid high outside gaps) until its FIFO holds 24 blocks
+(``LANE_START_FILL``), then reads one entry of two blocks each lane cycle
+outside gaps. A lane whose FIFO is then found empty sends fill blocks for that
+cycle and counts a lane underrun.
+
+Lane launch
+~~~~~~~~~~~
+
+Each data and valid bit leaves from a register next to its pin through an
+XOR cell whose other input is held low. The forwarded clock ``lane<n>_clk`` is
+the XOR of a rising-edge and a falling-edge toggle register, set so that the
+output is ``lane<n>_tx`` inverted. Clock and data see the same cell and the
+same clock-to-output delay, and data changes half a period before each rising
+edge of ``lane<n>_clk``.
+
+Registers
+---------
+
+The AHB-Lite slave runs on ``fab_clk``. Registers on the core side are reached
+through a request and acknowledge handshake, with ``ahb_hreadyout`` low
+meanwhile. The register map and responses are in the interface description.
+
+Clocks and resets
+-----------------
+
+``core_clk``, ``phy_tx_clk`` and ``fab_clk`` are asynchronous. Each root has a
+scan mux behind ``fetx_clock_mux`` that selects ``scan_clk`` while
+``test_mode`` is high. The core root drives four branch gates (encoder, writer
+with banks, refill with read-ahead queues, counters), each behind
+``fetx_clock_gate``. The placement and the lane FIFO write side stay on the
+ungated branch. Each lane clock ``lane<n>_tx`` comes from its own gate on
+``phy_tx_clk``.
+
+Each reset is released through a synchronizer behind ``fetx_reset_sync``,
+whose flops clear asynchronously and stay off the scan chains. In test mode the
+synchronizer output is the reset port. Every other flop has a synchronous reset
+or none. Each domain's synchronized reset is ORed into every clock gate enable
+of the domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - ``core_rst_n``
+     - ingress, encoder, writer, region state, read path, placement, core
+       registers and counters, lane FIFO write sides
+     - 16 core cycles
+   * - ``phy_rst_n``
+     - gap counter, lane FIFO read sides, lane launch, lane enable synchronizers
+     - 16 ``phy_tx_clk`` cycles
+   * - ``fab_rst_n``
+     - AHB-Lite slave and the fabric side of the handshake
+     - 8 ``fab_clk`` cycles
+
+A reset of one domain alone leaves the others running. The interface
+description gives the first edge at which each port accepts a transfer after
+each reset.
+
+Test
+----
+
+Full scan with 16 chains, stitched by location after global placement. In
+shift mode every domain runs on ``scan_clk`` through the root muxes, and clock
+gates pass the clock while ``scan_en`` is high. ASAP7 scan flops give only QN,
+so chains invert. The first stages of the reset synchronizers stay off the
+chains.
