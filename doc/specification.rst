@@ -47,7 +47,7 @@ Parameters and sizes
      - 5
      - walk positions decided per core cycle
    * - ``LANE_FIFO_BLOCKS``
-     - 32
+     - 64
      - blocks in each lane FIFO
 
 Clients are numbered by ``mac_client``. A segment for a client number of
@@ -307,8 +307,13 @@ is overwritten.
 The client is chosen in this order:
 
 1. the client that the decision in cycle *s* reserved (below),
-2. otherwise, among clients with blocks to fetch, those with *F* = *D* first,
-   and among equals round robin from the last client served.
+2. otherwise, among clients with blocks to fetch, the one with the fewest
+   covered blocks (*F* - *D*), and among equals round robin from the last
+   client served.
+
+Plain round robin among all clients with blocks to fetch is not enough. Six
+clients of ten slots and twenty of one slot then get only 4.0 positions a
+cycle in the reference model, against 4.63 needed.
 
 Placement and the walk
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -334,9 +339,15 @@ in the group, the block is *D* + *j*:
 * an uncovered block that is written is an I block at a frame boundary and
   holds the group mid-frame.
 
-A client is at a frame boundary when no block of it is decided and not yet read
-out, and the last block of it read out of the queue was a T, I or E block. An
-unassigned slot carries an E block.
+Whether a client is at a frame boundary is judged in two ways. For a block that
+is not yet written, the client is at a boundary when the last block written to
+its region was a T, I or E block (the writer keeps this bit per client, and the
+decided pointer has then reached the tail). For a written block that is not
+covered, the client is at a boundary when no block of it is decided and not yet
+read out, and the last block of it read out of the queue was a T, I or E block.
+Judging unwritten blocks by the read-out alone would send E blocks between
+frames to any client whose slots are closer than three cycles. An unassigned
+slot carries an E block.
 
 A group is also held when an enabled lane's FIFO lacks room for the group's
 writes to that lane, counting writes decided and not yet done. Writes to a
@@ -418,7 +429,7 @@ takes effect at the next position that reads it.
 Lane FIFOs and lanes
 --------------------
 
-Each lane FIFO holds 32 blocks, with a two-bit type code per block (client or
+Each lane FIFO holds 64 blocks, with a two-bit type code per block (client or
 overhead payload, idle, error). It is written up to five blocks a cycle on
 ``core_clk`` and read two blocks a lane cycle on ``lane<n>_tx``. Both pointers
 are Gray coded and cross through synchronizer wrappers. Payload flops are

@@ -1,0 +1,157 @@
+Lantana-FETX design review
+==========================
+
+Each row is a case that failed in an earlier version of the design, with the
+change that removed it and the run that shows it stays removed. Bench runs are
+named by their test argument (``+test=<name>``). Physical findings are checked
+by the flow step named. Rows DR-1 to DR-12 come from the first review, C1 to
+C5 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 36 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Eight-lane read-ahead queues with predicted refills starve or lose
+       blocks. A lane freed in cycle *t* is usable only in *t* + 3, so refills
+       into free lanes give 2.67 blocks a cycle, and a walk stall lets a refill
+       land on unread blocks.
+     - serious
+     - Decisions, stalls included, are made refill latency + 1 cycles ahead of
+       the queue read and checked against lane FIFO space less the positions
+       already decided. Refills target lanes whose consumption is decided.
+     - ``+test=client400``, ``+test=client200x2``, ``test_read_path`` in the model tests
+   * - DR-2
+     - Walk holds at frame boundaries under partial load exceed the spare.
+       With 32 clients of 2 or 3 slots and 64-byte frames at 50 to 80% load,
+       holds take 10 to 24% of cycles against 7.4% spare.
+     - serious
+     - At a frame boundary an I block is inserted instead. The walk holds
+       only mid-frame, and that client gets the top refill priority.
+     - ``+test=load5080``
+   * - DR-3
+     - Region accounting ignored blocks in flight. About 72 blocks are past
+       the MAC when pause rises, so 48-block regions at 40 clients overflow by
+       23 blocks on a 1500-byte frame. A bounds write could also race a
+       segment.
+     - serious
+     - Each segment is charged at ingress with its largest block count and
+       corrected after the encoder. Pause is taken from free space less the
+       charge. A bounds write needs nothing in flight and takes effect at the
+       writer's first stage.
+     - ``+test=bounds``, ``+test=segments``
+   * - DR-4
+     - Idle deletion in the refill left holes in the queue lanes.
+     - minor
+     - Deletion moved to the buffer writer, before blocks get addresses.
+     - ``+test=client400``, ``+test=client300mix``
+   * - DR-5
+     - The throughput goal of 400 Gb/s cannot be reached, because overhead
+       and alignment markers cap the calendar at about 399.96 Gb/s.
+     - minor
+     - Capacity derived in the sizing document (399.956 Gb/s). The goal is
+       399.0 Gb/s.
+     - ``test_capacity`` in the model tests, ``+test=client400``
+   * - DR-6
+     - Clock gates were off during the synchronous reset, so gated flops
+       missed it. A disabled lane's enable synchronizer sat behind its own
+       gate and never saw the enable.
+     - serious
+     - The synchronized reset is ORed into every gate enable of its domain.
+       Enable synchronizers run on the ungated ``phy_tx_clk``. A disabled
+       lane's FIFO is held in reset and the walk drops its writes.
+     - ``+test=resets``, ``+test=lanes``
+   * - DR-7
+     - A reset of one side of a lane FIFO corrupted it, for example leaving
+       a write pointer of 13 against a read pointer of 9.
+     - serious
+     - Both pointers reset while either side's reset is active, each reset
+       synchronized into the other side. The lane sends fill blocks until both
+       sides are out of reset, and the multiframe restarts.
+     - ``+test=resets``
+   * - DR-8
+     - Transfers were accepted during reset. The AHB slave hung during a core
+       reset, the first write after a fabric reset was lost, and two MAC
+       segments were accepted as the core reset asserted.
+     - serious
+     - A core-in-reset flag gives ERROR responses. The first edge that
+       accepts a transfer is stated per port. ``mac_ready`` is gated by the
+       synchronized core reset.
+     - ``+test=resets``, ``+test=ahb``
+   * - DR-9
+     - The lane pin window failed with an inverter-forwarded clock: 62 ps at
+       SS and 29 ps at FF against 40 ps.
+     - serious
+     - The forwarded clock is launched like data through matched XOR cells.
+       The 40 ps window is split between leaf skew, clock-to-output mismatch,
+       on-chip variation and duty-cycle distortion. The 30 ps uncertainty
+       applies to ``lane*_tx``, not to the forwarded clocks.
+     - flow: timing signoff of ``lane*_data`` and ``lane*_valid`` against
+       ``lane*_clk`` at SS and FF
+   * - DR-10
+     - Core clock insertion delay was 472 to 496 ps with RVT cells and a
+       root buffer.
+     - serious
+     - LVT and SLVT clock cells, and the scan mux drives the branch gates
+       directly. The stage budget is about 310 ps against 380 ps.
+     - flow: clock tree synthesis and its insertion delay report at SS
+   * - DR-11
+     - The east part could not hold its units at 62% utilization
+       (7,500 to 8,100 of 9,840 um2).
+     - serious
+     - The macro field moves west of centre, the east part is about 90 um
+       wide, and the part widths come from trial synthesis.
+     - flow: trial synthesis and floorplan utilization report
+   * - DR-12
+     - The idle power ratio could not close while the 65-bit placement
+       stages toggled on every position.
+     - serious
+     - A type code travels down the placement. The 65-bit stages load only
+       for client and overhead blocks, idle and error constants are made at
+       the lane side, FIFO payload is written only for payload types, and
+       queue selects hold while a queue is empty.
+     - flow: power analysis with ``+test=idle`` and ``+test=workload``
+   * - C1
+     - A walk that interleaved instances scrambled a client spanning two
+       instances.
+     - serious
+     - The walk follows calendar order 20 x instance + slot. The lane FIFO
+       write port takes five blocks a cycle and the FIFO holds 32 blocks.
+     - ``+test=client200x2``, ``+test=client300mix``, ``test_walk_order`` in the model tests
+   * - C2
+     - A full client stalled the MAC bus. ``mac_ready`` stayed low for good
+       when a region never drained, for example after its last slot was
+       removed.
+     - serious
+     - Obeying ``mac_pause`` is a bus rule. A segment that does not fit is
+       discarded and counted, and its frame is closed by an E block. Clients
+       without slots can be flushed.
+     - ``+test=segments``, ``+test=calswitch``
+   * - C3
+     - The decision rule counted only blocks already queued or in an issued
+       refill, which limits one client to 4 blocks in two cycles
+       (345.6 Gb/s).
+     - serious
+     - A decision may reserve the next cycle's refill for one client.
+     - ``+test=client400``, ``test_read_path`` in the model tests
+   * - C4
+     - A lane enabled after the others ran with an empty FIFO and broke at
+       their next marker gap.
+     - serious
+     - One gap counter on the ungated ``phy_tx_clk`` serves all lanes. A newly
+       enabled lane reads only from a start fill of 24 blocks and sends fill
+       blocks until then.
+     - ``+test=lanes``
+   * - C5
+     - The bounds-write emptiness test (head equal to tail) accepted a full
+       region and ignored the read-ahead queue.
+     - serious
+     - A bounds write is accepted only when fill, in-flight charge, queue and
+       outstanding decisions are all zero, and then resets all pointers
+       together.
+     - ``+test=bounds``

@@ -1,0 +1,443 @@
+Lantana-FETX sizing
+===================
+
+The sizes in ``fetx`` follow from three rates: the slot capacity of the four
+FlexE instances, the rate at which the walk places blocks, and the rate at
+which the lanes take them. The figures below are derived from the
+specification and checked with the reference model in ``model/fetx_model.py``.
+
+Rates and capacity
+------------------
+
+Each lane sends two 66-bit blocks per ``phy_tx_clk`` cycle at 781.25 MHz,
+which is 1,562.5 million blocks a second, or 100 Gb/s of 64-bit payload. The
+alignment-marker gap takes ``AM_LENGTH`` of every ``AM_PERIOD`` lane cycles,
+and overhead takes one block in 20 x ``OH_PERIOD`` + 1 of the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - payload rate of four lanes
+     - 400 Gb/s
+     - 4 x 2 x 781.25 MHz x 64 bits
+   * - share left by marker gaps
+     - 0.999939
+     - 1 - 10 / 163,840 (20 blocks in 327,680)
+   * - share left by overhead
+     - 0.999951
+     - 20,460 / 20,461 at ``OH_PERIOD`` = 1023
+   * - calendar capacity
+     - 399.956 Gb/s
+     - product of the three lines above
+   * - one slot
+     - 4.9995 Gb/s
+     - capacity / 80
+   * - capacity with ``OH_PERIOD`` = 0 (acts as 1)
+     - 380.929 Gb/s
+     - overhead share 20 / 21
+
+A client that owns every slot can therefore never carry exactly 400 Gb/s, and
+the throughput goal is 399.0 Gb/s.
+
+The walk decides five positions per core cycle. The lanes take
+4 x 2 x 781.25 / 1350 = 4.63 blocks per core cycle, so the walk is 8% faster
+than the lanes and the spare is 7.4% of core cycles. The lane FIFO room check
+spends this spare as holds. With every FIFO deep enough (see `Lane FIFO`_)
+the timing model holds the walk in 7.41% of cycles, exactly the spare.
+
+Region charge and the smallest region
+-------------------------------------
+
+The charge of a segment is the largest block count it can yield. A full
+segment with two starts and two ends is charged 9 + 4 + 2 + 1 = 16 blocks,
+which is the largest charge. The largest count that such a segment actually
+yields is 14, so the formula keeps two blocks of margin.
+
+``mac_pause`` must be high early enough that every segment which can still
+arrive fits. After ``free`` falls below the threshold, up to seven segments
+can still be charged: one in the cycle in which the pause register loads, two
+in the skid buffer, and four during ``PAUSE_REACTION``. At 16 blocks each,
+this gives the 112-block ``PAUSE_THRESHOLD``.
+
+A region is useful only if ``mac_pause`` can fall while blocks are still
+buffered, and the client must not drain its region while the MAC restarts.
+The restart takes about 10 core cycles from the fall of ``mac_pause`` to the
+first block written (pause register, ingress and skid buffer, encoder, writer),
+assuming the MAC resumes at the first edge. The smallest region is the
+threshold plus the blocks drained in that time, with at least one region unit
+above the threshold, rounded up to a whole unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Client slots
+     - Drained in 10 cycles
+     - Smallest region
+   * - 1 to 27
+     - up to 16 blocks
+     - 128 blocks (8 units)
+   * - 40 (200G)
+     - 23 blocks
+     - 144 blocks (9 units)
+   * - 80 (400G)
+     - 46 blocks
+     - 160 blocks (10 units)
+
+Sixteen regions of 128 blocks fill the 2048-block buffer, so at most 16
+clients can run under ``mac_pause`` at the same time. With 40 clients the
+buffer allows three units (48 blocks) per client. Such a region is always
+below the threshold, so ``mac_pause`` never falls for it and a MAC that obeys
+the pause rule sends nothing to it. A client with a region below 112 blocks
+can carry traffic only from a MAC that ignores ``mac_pause`` for it, sends at
+most one segment every ``PAUSE_REACTION`` cycles and keeps its own count of
+the free space.
+
+Read-ahead queues
+-----------------
+
+A block decided in cycle *t* is read out of its queue lane in cycle *t* + 3,
+and a refill selected in cycle *s* writes the lanes at the end of cycle
+*s* + 2. If refills went only to lanes that are already free, a lane freed in
+cycle *t* could be refilled in time for a read in cycle *t* + 3 at the
+earliest. Eight lanes would then carry 8 / 3 = 2.67 blocks per cycle, well
+below the 4.63 needed by a single 400G client. The read path therefore
+decides three cycles ahead of the queue read and refills lanes whose
+consumption is already decided. A refill fetches up to *D* + 8, and every lane
+it overwrites holds a block below *D*, which is read out no later than the
+cycle of the write.
+
+Eight lanes match the eight banks, so a refill reads each bank at most once.
+Eight is also more than the five blocks of a walk group. A reserved refill
+then covers a whole group of one client, and up to three further blocks are
+fetched ahead, so a client with one or two positions per group rarely needs
+the reservation.
+
+The tables below are the first cycles after reset, with every client block
+written and the overhead due in round 0 (positions marked O). The queue
+column is the queue content at the start of the cycle, and the read column
+counts blocks read out of the queues in the cycle.
+
+One client in all 80 slots:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Decision
+     - Reservation
+     - Refill (blocks)
+     - Queue
+     - Read
+   * - 0
+     - O 0 0 0 0
+     - 0
+     - 0 to 7
+     - 0
+     - 0
+   * - 1
+     - 0 0 0 0 0
+     - 0
+     - 8 to 11
+     - 0
+     - 0
+   * - 2
+     - 0 0 0 0 0
+     - 0
+     - 12 to 16
+     - 0
+     - 0
+   * - 3
+     - 0 0 0 0 0
+     - 0
+     - 17 to 21
+     - 8
+     - 4
+   * - 4
+     - 0 O 0 0 0
+     - 0
+     - 22 to 26
+     - 8
+     - 5
+   * - 5
+     - 0 0 0 0 0
+     - 0
+     - 27 to 30
+     - 8
+     - 5
+   * - 6
+     - 0 0 0 0 0
+     - 0
+     - 31 to 35
+     - 8
+     - 5
+   * - 7
+     - 0 0 0 0 0
+     - 0
+     - 36 to 40
+     - 8
+     - 4
+
+The client takes the reservation in every cycle, and the queue stays full.
+Outside overhead positions it reads five blocks a cycle.
+
+Two clients of 40 slots, alternating slots (the harder arrangement, because
+every group holds both clients):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Decision
+     - Reservation
+     - Refill (blocks)
+     - Queue (0, 1)
+     - Read
+   * - 0
+     - O 0 I 0 I
+     - 0
+     - client 0, 0 to 7
+     - 0, 0
+     - 0
+   * - 1
+     - 0 1 0 1 0
+     - 1
+     - client 1, 0 to 7
+     - 0, 0
+     - 0
+   * - 2
+     - 1 0 1 0 1
+     - none
+     - client 0, 8 to 12
+     - 0, 0
+     - 0
+   * - 3
+     - 0 1 0 1 0
+     - none
+     - client 1, 8 to 12
+     - 8, 0
+     - 2
+   * - 4
+     - 1 O 0 1 0
+     - none
+     - client 0, 13 to 17
+     - 6, 8
+     - 5
+   * - 5
+     - 1 0 1 0 1
+     - none
+     - client 1, 13 to 16
+     - 8, 6
+     - 5
+   * - 6
+     - 0 1 0 1 0
+     - none
+     - client 0, 18 to 21
+     - 6, 8
+     - 5
+   * - 7
+     - 1 0 1 0 1
+     - none
+     - client 1, 17 to 21
+     - 8, 6
+     - 4
+
+In cycle 0 client 1 is at a frame boundary and the reservation is taken, so
+its slots carry I blocks. From cycle 2 on both clients stay covered by
+round-robin refills without a reservation.
+
+The same model run over 4000 cycles gives the sustained walk rate for a range
+of calendars, in positions per cycle (at least 4.63 is needed). The second
+column uses the refill order of the specification. The third puts the client
+with the fewest covered blocks (*F* - *D*) first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Calendar
+     - Specified order
+     - Fewest covered first
+   * - one client of 80 slots
+     - 5.00
+     - 5.00
+   * - two clients of 40 slots, alternating or in halves
+     - 5.00
+     - 5.00
+   * - 60 and 20 slots, interleaved or in blocks
+     - 5.00
+     - 5.00
+   * - 16 clients of 5 slots, 40 clients of 2 slots
+     - 5.00
+     - 5.00
+   * - worst of 200 random calendars
+     - 4.71
+     - 5.00
+   * - six clients of 10 slots and 20 clients of 1 slot
+     - 4.00
+     - 5.00
+
+The last calendar puts a single-slot client in every fourth slot (slot *s*
+with *s* mod 4 = 3 goes to client 10 + *s* div 4, the others to client
+*s* mod 8). Every single-slot client has one block to fetch after each read,
+so round robin spends most refills on one-block fetches, and the six large
+clients, which need ten blocks a round each, fall behind. The specified order
+sustains every calendar with equal shares but not every mix of large and
+single-slot clients. Ordering by the fewest covered blocks sustained all
+calendars tried, including a search for the worst one.
+
+Lane FIFO
+---------
+
+The walk visits the 20 slots of an instance in four consecutive core cycles,
+so each lane FIFO receives a burst of 20 blocks (21 with overhead) at up to
+five blocks a cycle, followed by 12 cycles (8.9 ns) without writes. The lane
+reads 13.9 blocks in that gap.
+
+The room check counts decided writes, which arrive five cycles after the
+decision, so a burst in flight holds up to 20 blocks of room. When the last
+group of a burst is decided, the FIFO therefore holds at most the depth less
+those 20 blocks, and less the reads that the synchronized read pointer has not
+yet shown (three core cycles, about 4 blocks). The lane must not run dry
+before the first write of the burst becomes visible through the write-pointer
+synchronizer, about seven core cycles later, or 8 blocks. A further group of
+5 blocks and the two-block read granularity come on top. The estimate is
+20 + 4 + 8 + 5 + 1 = 38 blocks.
+
+The start fill sets the phase of each lane after a reset or an enable. The
+lanes reach it in walk order, and the walk holds once a lane that has not yet
+started runs out of room. The first lane must not run dry during that time.
+
+The timing model (``lane_fifo_timing``) runs the walk, the room check, the
+five-cycle write delay, both pointer synchronizers, the start fill and the
+marker gap with every slot in use, over 330,000 core cycles including one
+marker gap. A synchronized pointer is seen two or three cycles of the
+receiving clock after it changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Depth
+     - Synchronizer delay
+     - Walk holds
+     - Lane underruns (after the first 2000 cycles)
+     - Lowest fill
+   * - 32
+     - 2 cycles
+     - 7.43%
+     - 48 (2)
+     - 1
+   * - 32
+     - 3 cycles
+     - 8.48%
+     - 8673 (8543)
+     - 1
+   * - 40
+     - 3 cycles
+     - 7.42%
+     - 29 (2)
+     - 1
+   * - 44
+     - 3 cycles
+     - 7.41%
+     - 0
+     - 15
+   * - 48
+     - 3 cycles
+     - 7.41%
+     - 0
+     - 18
+
+A depth of 32 blocks is too small for the room check as specified. With the
+start fill of 24, the lanes start about 70 cycles apart, and the first lane runs
+dry before the last one starts. In steady state the burst in flight leaves
+too few blocks in the FIFO to cover the synchronizer delay, so with three-cycle
+synchronizers the lanes underrun continuously and the walk loses more than its
+spare. From 44 blocks on, no lane underruns and the holds fall to the 7.41%
+spare. A depth of 48 keeps a few blocks of margin. A depth of 64 is the next
+size for plain binary-reflected Gray pointers and needs 7-bit pointers
+(``LANE_FIFO_PTR_BITS``).
+
+During a marker gap every lane stops reading for 10 lane cycles (20 blocks).
+The FIFOs fill, the walk holds, and every lane resumes with a full FIFO, so the
+gap costs no margin.
+
+Pipeline depths
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cycles
+   * - decision to lane FIFO write
+     - 6 (*t* to *t* + 5), within the 7 allowed
+   * - refill selection to queue write
+     - 3 (*s* to the end of *s* + 2)
+   * - decision to queue read
+     - 3 (*t* to *t* + 3)
+   * - pointer synchronizers of a lane FIFO
+     - 2 to 3 cycles of the receiving clock
+   * - encoder
+     - at most 5 stages
+
+Core clock insertion delay
+--------------------------
+
+The core clock reaches the flops through the port buffer, the scan mux, one
+branch gate, the tree levels and the clock gates that synthesis infers. The
+budget at the slow corner uses LVT and SLVT clock cells, with the scan mux
+driving the branch gates directly. Stage delays include the wire of each
+stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Budget (ps, SS)
+   * - port buffer
+     - 30
+   * - scan mux (``fetx_clock_mux``)
+     - 45
+   * - branch gate (``fetx_clock_gate``)
+     - 45
+   * - tree, five levels of 32 ps
+     - 160
+   * - inferred clock gate
+     - 30
+   * - total
+     - 310
+
+The total leaves 70 ps below the 380 ps allowed. The same tree in RVT cells
+with a root buffer came to 472 to 496 ps.
+
+Lane pin window
+---------------
+
+Data and valid change half a lane period before the rising edge of the
+forwarded clock, which gives 640 ps of setup and of hold at a 1280 ps period.
+The pins need 600 ps each, so clock and data may move 40 ps apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Contribution
+     - Allowance (ps)
+   * - leaf skew between the launch registers of a lane
+     - 10
+   * - clock-to-output mismatch of data and clock paths
+     - 10
+   * - on-chip variation
+     - 15
+   * - duty-cycle distortion
+     - 5
+   * - total
+     - 40
+
+Data and forwarded clock leave through matched XOR cells from registers on
+the lane clock, so the clock-to-output mismatch is that of two matched cells. An
+inverter-forwarded clock came to 62 ps at SS and 29 ps at FF, outside this
+window at SS. The 30 ps setup uncertainty of the lane clocks applies to
+``lane<n>_tx``, which launches data and clock alike, and is not applied a
+second time to the forwarded clocks.
