@@ -28,8 +28,8 @@ package fetx_pkg;
   localparam int WALK_WIDTH = 5;
 
   // lanes
-  localparam int LANE_FIFO_BLOCKS = 32;
-  localparam int LANE_FIFO_PTR_BITS = 6;
+  localparam int LANE_FIFO_BLOCKS = 64;
+  localparam int LANE_FIFO_PTR_BITS = 7;
   localparam int LANE_START_FILL = 24;
   localparam int LANE_BITS = 132;
 
