@@ -27,6 +27,7 @@ module fetx_placement
   input  logic [INSTANCES*LANE_FIFO_PTR_BITS-1:0] lane_free,
 
   input  logic [CLIENTS*FILL_BITS-1:0]            region_fill,
+  input  logic [CLIENTS-1:0]                      region_tail_end,
   output logic [CLIENTS-1:0]                      fill_nonzero,
   output logic [CLIENTS-1:0]                      fill_mask,
   input  logic [CLIENTS-1:0]                      background,
@@ -113,6 +114,7 @@ module fetx_placement
   logic [WALK_WIDTH-1:0][3:0]               position_distance;
   logic [WALK_WIDTH-1:0][3:0]               position_avail;
   logic [WALK_WIDTH-1:0]                    position_boundary;
+  logic [WALK_WIDTH-1:0]                    position_tail_end;
   logic [WALK_WIDTH-1:0][2:0]               position_low;
   logic [WALK_WIDTH-1:0]                    covered;
   logic [WALK_WIDTH-1:0]                    written;
@@ -232,6 +234,7 @@ module fetx_placement
       position_distance[j] = '0;
       position_avail[j] = '0;
       position_boundary[j] = 1'b0;
+      position_tail_end[j] = 1'b0;
       position_low[j] = '0;
       for (int c = 0; c < CLIENTS; c++) begin
         opening[j] = opening[j] | (hit[j][c] && fill_nonzero[c] && distance[c] == {1'b0, group_rank[j]});
@@ -239,6 +242,7 @@ module fetx_placement
         position_distance[j] = position_distance[j] | ({4{hit[j][c]}} & distance[c]);
         position_avail[j] = position_avail[j] | ({4{hit[j][c]}} & fill_avail[c]);
         position_boundary[j] = position_boundary[j] | (hit[j][c] && boundary[c]);
+        position_tail_end[j] = position_tail_end[j] | (hit[j][c] && region_tail_end[c]);
         position_low[j] = position_low[j] | ({3{hit[j][c]}} & decided_low[c]);
       end
     end
@@ -330,7 +334,10 @@ module fetx_placement
       covered[j] = {1'b0, group_rank[j]} < position_distance[j];
       written[j] = {2'b0, group_rank[j]} < {1'b0, position_distance[j]} + {1'b0, position_avail[j]};
       block[j] = group_valid && group_assigned[j] && (mine[j] ? written[j] : covered[j]);
-      idle[j] = group_valid && group_assigned[j] && !block[j] && position_boundary[j] && position_distance[j] == '0 && !mine[j];
+      // an unwritten block is judged by the last block written, so a client
+      // that runs dry between frames gets idles, not errors
+      idle[j] = group_valid && group_assigned[j] && !block[j]
+             && ((position_boundary[j] && position_distance[j] == '0 && !mine[j]) || (!written[j] && position_tail_end[j]));
       underrun[j] = group_valid && group_assigned[j] && !block[j] && !idle[j];
       queue_lane[j] = position_low[j] + group_rank[j];
     end

@@ -42,6 +42,7 @@ module fetx_writer
   output logic [CLIENTS*7-1:0]                region_base,
   output logic [CLIENTS*REGION_UNIT_BITS-1:0] region_size,
   output logic [CLIENTS*FILL_BITS-1:0]        region_fill,
+  output logic [CLIENTS-1:0]                  region_tail_end,
 
   output logic [BANKS-1:0]                    bank_wr_en,
   output logic [BANKS*BANK_ROW_BITS-1:0]      bank_wr_row,
@@ -62,6 +63,7 @@ module fetx_writer
   logic [BASE_BITS-1:0]        base [CLIENTS];
   logic [REGION_UNIT_BITS-1:0] size [CLIENTS];
   logic [OFFSET_BITS-1:0]      tail [CLIENTS];
+  logic [CLIENTS-1:0]          tail_end;
   logic [FILL_BITS-1:0]        fill [CLIENTS];
   logic [FREE_BITS-1:0]        free_blocks [CLIENTS];
   logic [CLIENTS-1:0]          at_threshold;
@@ -97,6 +99,8 @@ module fetx_writer
   logic                        stage_valid;
   logic [CLIENT_BITS-1:0]      stage_client;
   logic [3:0]                  stage_written;
+  logic                        stage_end;
+  logic                        word_end;
   logic [CHARGE_BITS-1:0]      stage_release;
   logic [CHANGE_BITS-1:0]      stage_change;
 
@@ -142,6 +146,15 @@ module fetx_writer
         word_size = size[c];
         deleting = at_threshold[c];
       end
+    end
+  end
+
+  // last kept block ends a frame: any control block but a start
+  always_comb begin
+    word_end = 1'b0;
+    for (int i = 0; i < WORD_BLOCKS; i++) begin
+      if (survivor[i])
+        word_end = block[i][BLOCK_BITS-1] && block[i][7:0] != START_PAYLOAD[7:0];
     end
   end
 
@@ -231,6 +244,7 @@ module fetx_writer
   always_ff @(posedge clk) begin
     stage_client <= word_client;
     stage_written <= discard ? '0 : kept;
+    stage_end <= word_end;
     stage_release <= word_last ? word_charge : '0;
     stage_change <= CHANGE_BITS'(word_last ? word_charge : '0) - CHANGE_BITS'(discard ? '0 : kept);
     for (int j = 0; j < BANKS; j++) begin
@@ -362,6 +376,7 @@ module fetx_writer
         tail[c] <= '0;
         fill[c] <= '0;
         free_blocks[c] <= '0;
+        tail_end[c] <= 1'b1;
       end else begin
         if (opened) begin
           base[c] <= region_wr_base;
@@ -376,6 +391,12 @@ module fetx_writer
           tail[c] <= new_tail;
 
         fill[c] <= flushed ? '0 : fill_sum;
+
+        // seen by the read path together with the fill
+        if (opened || flushed)
+          tail_end[c] <= 1'b1;
+        else if (written != '0)
+          tail_end[c] <= stage_end;
         free_blocks[c] <= opened ? {1'b0, region_wr_size, UNIT_SHIFT'(0)} : free_sum;
       end
     end
@@ -397,6 +418,7 @@ module fetx_writer
     assign region_base[c*BASE_BITS +: BASE_BITS] = base[c];
     assign region_size[c*REGION_UNIT_BITS +: REGION_UNIT_BITS] = size[c];
     assign region_fill[c*FILL_BITS +: FILL_BITS] = fill[c];
+    assign region_tail_end[c] = tail_end[c];
   end
 
 endmodule
