@@ -297,7 +297,9 @@ module fetx_placement
   end
 
   assign hold_room = |(lane_enable & lane_running & short_room);
-  assign lanes_down = |(lane_enable & ~lane_running);
+  // the walk waits only while no enabled lane runs (a reset), so a lane being
+  // enabled joins the running ones without stopping them
+  assign lanes_down = lane_enable != '0 && (lane_enable & lane_running) == '0;
 
   // lane stall and restart
   assign restart = stalled && !lanes_down;
