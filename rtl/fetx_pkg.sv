@@ -1,7 +1,7 @@
 package fetx_pkg;
 
   // sizing
-  localparam int CLIENTS = 32;
+  localparam int CLIENTS = 8;
   localparam int CLIENT_BITS = 6;
 
   // buffer

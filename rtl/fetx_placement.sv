@@ -30,6 +30,7 @@ module fetx_placement
   input  logic [CLIENTS-1:0]                      region_tail_end,
   output logic [CLIENTS-1:0]                      fill_nonzero,
   output logic [CLIENTS-1:0]                      fill_mask,
+  output logic [CLIENTS-1:0]                      waiting,
   input  logic [CLIENTS-1:0]                      background,
   output logic [CLIENTS-1:0][3:0]                 distance,
   output logic                                    select_valid,
@@ -115,6 +116,7 @@ module fetx_placement
   logic [WALK_WIDTH-1:0][3:0]               position_avail;
   logic [WALK_WIDTH-1:0]                    position_boundary;
   logic [WALK_WIDTH-1:0]                    position_tail_end;
+  logic [WALK_WIDTH-1:0]                    position_wait;
   logic [WALK_WIDTH-1:0][2:0]               position_low;
   logic [WALK_WIDTH-1:0]                    covered;
   logic [WALK_WIDTH-1:0]                    written;
@@ -220,6 +222,7 @@ module fetx_placement
       ended[c] = read_seen[c] ? read_seen_end[c] : last_end[c];
       boundary[c] = !outstanding[c] && ended[c];
       reach[c] = ahead > 5'd8 ? 4'd8 : ahead[3:0];
+      waiting[c] = boundary[c] && !region_tail_end[c] && region_fill[c*FILL_BITS+4 +: FILL_BITS-4] == '0 && ahead < 5'd16;
       refill_count[c] = reach[c] - distance[c];
       cover_fetched[c] = {1'b0, wanted[c]} < distance[c] ? wanted[c] : distance[c][2:0];
       short_fill[c] = {1'b0, wanted[c]} > distance[c] && fill_avail[c] < 4'(wanted[c]) - distance[c];
@@ -235,6 +238,7 @@ module fetx_placement
       position_avail[j] = '0;
       position_boundary[j] = 1'b0;
       position_tail_end[j] = 1'b0;
+      position_wait[j] = 1'b0;
       position_low[j] = '0;
       for (int c = 0; c < CLIENTS; c++) begin
         opening[j] = opening[j] | (hit[j][c] && fill_nonzero[c] && distance[c] == {1'b0, group_rank[j]});
@@ -243,6 +247,7 @@ module fetx_placement
         position_avail[j] = position_avail[j] | ({4{hit[j][c]}} & fill_avail[c]);
         position_boundary[j] = position_boundary[j] | (hit[j][c] && boundary[c]);
         position_tail_end[j] = position_tail_end[j] | (hit[j][c] && region_tail_end[c]);
+        position_wait[j] = position_wait[j] | (hit[j][c] && waiting[c]);
         position_low[j] = position_low[j] | ({3{hit[j][c]}} & decided_low[c]);
       end
     end
@@ -335,11 +340,13 @@ module fetx_placement
     for (int j = 0; j < WALK_WIDTH; j++) begin
       covered[j] = {1'b0, group_rank[j]} < position_distance[j];
       written[j] = {2'b0, group_rank[j]} < {1'b0, position_distance[j]} + {1'b0, position_avail[j]};
-      block[j] = group_valid && group_assigned[j] && (mine[j] ? written[j] : covered[j]);
+      block[j] = group_valid && group_assigned[j] && !position_wait[j] && (mine[j] ? written[j] : covered[j]);
       // an unwritten block is judged by the last block written, so a client
-      // that runs dry between frames gets idles, not errors
+      // that runs dry between frames gets idles, not errors. a frame starts
+      // only once its end or 16 blocks are written, so that refills of a
+      // shallow region are not one or two blocks each
       idle[j] = group_valid && group_assigned[j] && !block[j]
-             && ((position_boundary[j] && position_distance[j] == '0 && !mine[j]) || (!written[j] && position_tail_end[j]));
+             && (position_wait[j] || (position_boundary[j] && position_distance[j] == '0 && !mine[j]) || (!written[j] && position_tail_end[j]));
       underrun[j] = group_valid && group_assigned[j] && !block[j] && !idle[j];
       queue_lane[j] = position_low[j] + group_rank[j];
     end
@@ -415,9 +422,9 @@ module fetx_placement
       logic [3:0] distance_reserved;
       logic [2:0] low_queue;
       logic [2:0] low_reserved;
-      keep = !take;
-      from_reservation = take && reserved[c];
-      from_queue = take && !reserved[c];
+      keep = !take || waiting[c];
+      from_reservation = take && !waiting[c] && reserved[c];
+      from_queue = take && !waiting[c] && !reserved[c];
       distance_kept = select_client[c] ? reach[c] : distance[c];
       distance_queue = select_client[c] ? reach[c] - 4'(cover_fetched[c]) : distance[c] - 4'(cover_fetched[c]);
       distance_reserved = short_fill[c] ? 4'd0 : reach[c] - 4'(wanted[c]);
@@ -425,7 +432,7 @@ module fetx_placement
       low_reserved = short_fill[c] ? decided_low[c] + distance[c][2:0] + fill_avail[c][2:0] : decided_low[c] + wanted[c];
       distance_next[c] = ({4{keep}} & distance_kept) | ({4{from_queue}} & distance_queue) | ({4{from_reservation}} & distance_reserved);
       low_next[c] = ({3{keep}} & decided_low[c]) | ({3{from_queue}} & low_queue) | ({3{from_reservation}} & low_reserved);
-      decides[c] = take && (reserved[c] || (wanted[c] != '0 && distance[c] != '0));
+      decides[c] = take && !waiting[c] && (reserved[c] || (wanted[c] != '0 && distance[c] != '0));
     end
   end
 

@@ -70,6 +70,7 @@ module fetx_read_path
   // decision and refill
   logic [CLIENTS-1:0]                      fill_nonzero;
   logic [CLIENTS-1:0]                      fill_mask;
+  logic [CLIENTS-1:0]                      waiting;
   logic [CLIENTS-1:0]                      background;
   logic [CLIENTS-1:0][3:0]                 distance;
   logic                                    select_valid;
@@ -164,6 +165,7 @@ module fetx_read_path
     .region_tail_end     (region_tail_end),
     .fill_nonzero        (fill_nonzero),
     .fill_mask           (fill_mask),
+    .waiting             (waiting),
     .background          (background),
     .distance            (distance),
     .select_valid        (select_valid),
@@ -215,6 +217,7 @@ module fetx_read_path
     .distance            (distance),
     .fill_nonzero        (fill_nonzero),
     .fill_mask           (fill_mask),
+    .deferred            (waiting),
     .background          (background),
     .group_hit           (group_hit),
     .reserve_any         (reserve_any),

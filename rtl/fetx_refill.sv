@@ -14,6 +14,7 @@ module fetx_refill
   input  logic [CLIENTS-1:0][3:0]               distance,
   input  logic [CLIENTS-1:0]                    fill_nonzero,
   input  logic [CLIENTS-1:0]                    fill_mask,
+  input  logic [CLIENTS-1:0]                    deferred,
   output logic [CLIENTS-1:0]                    background,
 
   input  logic [WALK_WIDTH-1:0][CLIENTS-1:0]    group_hit,
@@ -79,6 +80,8 @@ module fetx_refill
   // round robin
   logic [CLIENTS-1:0]                       eligible;
   logic [CLIENTS-1:0]                       empty_queue;
+  logic [CLIENTS-1:0]                       urgent_empty;
+  logic [CLIENTS-1:0]                       urgent;
   logic [CLIENTS-1:0]                       after_last;
   logic [CLIENTS-1:0]                       pick;
   logic [CLIENTS-1:0]                       prepick;
@@ -106,7 +109,21 @@ module fetx_refill
     end
   end
 
-  assign pick = |empty_queue ? round_robin(empty_queue, after_last) : round_robin(eligible, after_last);
+  // clients waiting to start a frame come last, since their blocks are not
+  // decided before more of the frame is written
+  assign urgent_empty = empty_queue & ~deferred;
+  assign urgent = eligible & ~deferred;
+
+  always_comb begin
+    if (|urgent_empty)
+      pick = round_robin(urgent_empty, after_last);
+    else if (|urgent)
+      pick = round_robin(urgent, after_last);
+    else if (|empty_queue)
+      pick = round_robin(empty_queue, after_last);
+    else
+      pick = round_robin(eligible, after_last);
+  end
 
   always_ff @(posedge ref_clk) begin
     if (reset)
