@@ -1,0 +1,32 @@
+SIM_TOOL = poppy
+FLOW_HOME ?= /opt/orfs/flow
+RTL_FILES ?= rtl/fetx_pkg.sv $(filter-out rtl/fetx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# reset X check, four-state from power-up
+XCHECK_DIR ?= build/xcheck
+XCHECK_SEED ?= 1
+XCHECK_TOP = fetx_xcheck_tb
+XCHECK_CELLS = $(XCHECK_DIR)/cells.v
+XCHECK_FILES = $(RTL_FILES) tb/fakeregfile_128x64.sv $(XCHECK_CELLS) tb/fetx_xcheck_tb.sv
+XCHECK_OPTIONS = --timescale 1ns/1ps -nospecify --seed $(XCHECK_SEED)
+
+# the kit ships models under the RVT names only, so the LVT and SLVT cells
+# are renamed copies. the UDPs are guarded, so the copies do not redefine them
+KIT_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_MODELS = $(KIT_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+             $(KIT_MODEL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v \
+             $(KIT_MODEL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+
+.PHONY: xcheck $(XCHECK_DIR)/files.f
+
+$(XCHECK_CELLS): $(KIT_MODELS)
+	@mkdir -p $(@D)
+	cat $^ > $@
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $^ >> $@
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $^ >> $@
+
+$(XCHECK_DIR)/files.f: $(XCHECK_CELLS)
+	printf '%s\n' $(XCHECK_FILES) > $@
+
+xcheck: $(XCHECK_DIR)/files.f
+	$(SIM_TOOL) sim -f $< --top $(XCHECK_TOP) $(XCHECK_OPTIONS)
