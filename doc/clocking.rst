@@ -1,0 +1,242 @@
+Lantana-FETX clocking and constraints
+=====================================
+
+``fetx`` has three functional clock roots, four lane clocks derived from the
+PHY clock, four forwarded clocks on the lane ports, and a scan clock. Each
+root passes a scan mux (``fetx_clock_mux``) that selects ``scan_clk`` while
+``test_mode`` is high. The constraints live in ``constraints/``, one file per
+mode, with the port drivers, loads and derates shared in
+``constraints/fetx_ports.sdc``. Times are in picoseconds and loads in
+femtofarads.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Defined at
+     - Period (ps)
+     - Setup uncertainty (ps)
+     - Hold uncertainty (ps)
+     - Mode
+   * - ``core_clk``
+     - port ``core_clk``
+     - 740.7
+     - 22
+     - 8
+     - func
+   * - ``phy_tx_clk``
+     - port ``phy_tx_clk``
+     - 1280
+     - 30
+     - 8
+     - func
+   * - ``lane0_tx`` to ``lane3_tx``
+     - output of each lane clock gate, ``u_clock_reset.g_lane[n].u_lane_gate.u_cell/GCLK``,
+       generated from ``phy_tx_clk``
+     - 1280
+     - 30
+     - 8
+     - func
+   * - ``lane0_fwd`` to ``lane3_fwd``
+     - port ``lane<n>_clk``, generated from ``lane<n>_tx`` and inverted
+     - 1280
+     - 5
+     - 8
+     - func
+   * - ``fab_clk``
+     - port ``fab_clk``
+     - 1666.6
+     - 40
+     - 8
+     - func
+   * - ``scan_clk``
+     - port ``scan_clk``
+     - 10000
+     - 100
+     - 8
+     - shift
+
+``core_clk``, ``phy_tx_clk`` and ``fab_clk`` are asynchronous to one another.
+The lane clocks are synchronous to ``phy_tx_clk`` and are timed against it
+like any other clock of one family.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - File
+     - Case analysis
+     - Clocks
+   * - func
+     - ``fetx_func.sdc``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - all functional clocks
+   * - shift
+     - ``fetx_shift.sdc``
+     - ``test_mode`` = 1, ``scan_en`` = 1, the three reset ports = 1
+     - ``scan_clk`` alone, through every root mux
+
+In shift mode the resets are held released, because a reset pulse while the
+chains shift would clear them. Every clock gate is open while ``scan_en`` is
+high. The branch gates get ``scan_en`` from the RTL, and the gates that
+synthesis infers get it when the chains are stitched.
+
+Clock trees
+-----------
+
+The core root mux drives the four branch gates (encoder, writer with banks,
+refill with read-ahead queues, counters) and the ungated branch of the
+placement and lane FIFO write side directly, with no root buffer between
+them. Each branch gate takes the place of a tree level. Clock buffers and
+gates are LVT or SLVT cells. The insertion budget at the slow corner is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Estimate (ps)
+   * - port buffer
+     - 20
+   * - scan mux
+     - 35
+   * - branch gate
+     - 50
+   * - three tree levels
+     - 150
+   * - inferred clock gate
+     - 50
+   * - total, with wires
+     - about 310
+
+The core and lane trees must stay within 380 ps of insertion delay and
+60 ps of skew at the slow corner, the root mux and gates included. Each lane
+has its own tree from its lane gate, balanced over its launch registers and
+its two toggle registers.
+
+Lane pins
+---------
+
+Data and valid leave each lane half a lane period before the rising edge of
+the forwarded clock, so at 1280 ps each side of the pin window has 640 ps.
+The interface promises 600 ps of setup and of hold, which leaves 40 ps on
+each side. It is shared out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Budget (ps)
+   * - leaf skew within a lane
+     - 10
+   * - clock-to-output mismatch between data and forwarded clock, each corner
+     - 10
+   * - on-chip variation
+     - 15
+   * - duty-cycle distortion
+     - 5
+
+Every ``lane<n>_data`` and ``lane<n>_valid`` pin has an output delay of
+600 ps (max) and -600 ps (min) against ``lane<n>_fwd``. The forwarded clock
+carries no setup uncertainty of its own in this check, because the jitter of
+``lane<n>_tx`` reaches data and forwarded clock alike. Its 5 ps of setup
+uncertainty is the duty-cycle distortion, and the 8 ps of hold uncertainty
+covers it too.
+
+Before the clock tree is built the forwarded clock is ideal and leaves out
+its toggle register and XOR, while the data path counts its own register and
+XOR. The pin check then reads short by that delay, 60 to 100 ps, at every
+lane. It is judged with propagated clocks only.
+
+Ports
+-----
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF.
+Input and output delays count from the mean clock arrival at the registers
+(``at_mean_arrival``), which is the clock edge itself until the tree is
+built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - Input delay max / min (ps)
+     - Output delay max / min (ps)
+   * - ``mac_*``
+     - func
+     - ``core_clk``
+     - 300 / 0
+     - 330 / 0
+   * - ``ahb_*``
+     - func
+     - ``fab_clk``
+     - 830 / 0
+     - 830 / 0
+   * - ``lane<n>_data``, ``lane<n>_valid``
+     - func
+     - ``lane<n>_fwd``, at the pin
+     -
+     - 600 / -600
+   * - ``scan_in``, ``scan_out``
+     - func
+     - ``core_clk``
+     - 0 / 0
+     - 0 / 0, false path
+   * - every port but the clocks and case-analysis inputs
+     - shift
+     - ``scan_clk``
+     - 3000 / 0
+     - 3000 / 0
+
+In func mode the scan inputs reach only scan-data pins, whose checks the
+held ``scan_en`` turns off, and the path to ``scan_out`` is false because the
+chains carry no functional data. Each chain ends on a flop of whichever
+domain lies at its end.
+
+Crossings and resets
+--------------------
+
+Registers of different roots meet only through synchronizers
+(``fetx_sync``, ``fetx_reset_sync``) and Gray-coded pointers. Every crossing
+is bounded by ``set_max_delay -ignore_clock_latency`` of 700 ps, with its hold
+check removed by ``set_false_path -hold``. The bound is the core period less
+40 ps, so a Gray-coded pointer settles within one cycle of the fastest clock
+on either side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Carried
+   * - ``core_clk``
+     - ``fab_clk``
+     - register handshake acknowledge, core-in-reset flag
+   * - ``fab_clk``
+     - ``core_clk``
+     - register handshake request
+   * - ``core_clk``
+     - ``phy_tx_clk``, ``lane<n>_tx``
+     - lane FIFO write pointers and resets, lane enables, gap settings
+   * - ``phy_tx_clk``, ``lane<n>_tx``
+     - ``core_clk``
+     - lane FIFO read pointers and resets, lane underrun flags
+
+The reset ports are asynchronous. Each is bounded by 700 ps to its
+synchronizer, with no hold check. The test bypass of ``fetx_reset_sync``
+is merged by synthesis into other logic, so case analysis on ``test_mode``
+does not cut it, and the same bound then also covers the path from the reset
+port through the bypass to every register with a synchronous reset.
+
+Derates
+-------
+
+``set_timing_derate`` applies 0.95 early and 1.05 late to cell and net delays.
+The buffer macro has a typical view only, so its cells get 0.90 and 1.10.

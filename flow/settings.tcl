@@ -1,0 +1,46 @@
+# floorplan
+set core_utilization 0.62
+set place_growth 1.04
+set core_aspect 1.2
+set core_margin 2.16
+set site_width 0.054
+set row_height 0.27
+
+# macro field
+set macro_channel 16.2
+set macro_back_gap 2.16
+set macro_halo 1.08
+set east_share 0.80
+
+# pins
+set pin_length 0.2
+set pin_west_layer M4
+set pin_east_layer M4
+set pin_north_layer M5
+set pin_south_layer M5
+set pin_north_span 40.0
+
+# lane launch fences
+set launch_fence_width 5.4
+
+# taps and power grid
+set tap_distance 24
+set rail_width 0.018
+set strap_m5_width 0.12
+set strap_m5_pitch 5.4
+set strap_m6_width 0.288
+set strap_m6_pitch 5.4
+set strap_m7_width 0.544
+set mesh_width 1.6
+set mesh_pitch 20.0
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# scan
+set scan_chains 16
+set scan_end_exclude {_sync\.capture}
+
+# placement
+set place_density 0.70
