@@ -3,19 +3,25 @@ Lantana-FETX design review
 
 Each row is a case that failed in an earlier version of the design, with the
 change that removed it and the run that shows it stays removed. Bench runs are
-named by their test argument (``+test=<name>``). Physical findings are checked
-by the flow step named. Rows DR-1 to DR-12 come from the first review, C1 to
-C5 from the second.
+named by their test argument (``+test=<name>``), and model tests by their
+function in ``tests/test_model.py``. Physical findings are checked by the flow
+step named. Rows DR-1 to DR-12 come from the first review, C1 to C5 from the
+second.
+
+The result column gives the outcome of the last bench run (``CLIENTS`` = 8,
+seed 1) and of the model tests. Every bench run passes except ``+test=load``,
+and every model test passes. The flow steps have not been signed off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 36 16
+   :widths: 6 30 8 32 14 10
 
    * - Item
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - DR-1
      - Eight-lane read-ahead queues with predicted refills starve or lose
        blocks. A lane freed in cycle *t* is usable only in *t* + 3, so refills
@@ -25,15 +31,21 @@ C5 from the second.
      - Decisions, stalls included, are made refill latency + 1 cycles ahead of
        the queue read and checked against lane FIFO space less the positions
        already decided. Refills target lanes whose consumption is decided.
-     - ``+test=client400``, ``+test=client200x2``, ``test_read_path`` in the model tests
+     - ``+test=client400``, ``+test=client200``, ``test_read_path``
+     - pass
    * - DR-2
      - Walk holds at frame boundaries under partial load exceed the spare.
        With 32 clients of 2 or 3 slots and 64-byte frames at 50 to 80% load,
        holds take 10 to 24% of cycles against 7.4% spare.
      - serious
      - At a frame boundary an I block is inserted instead. The walk holds
-       only mid-frame, and that client gets the top refill priority.
-     - ``+test=load5080``
+       only mid-frame, and that client gets the top refill priority. A client
+       at a frame boundary starts its next frame only once the frame's end or
+       16 blocks are written, and background refills serve waiting clients
+       last. Open: at 80% load the lanes still run empty, because one refill
+       per cycle cannot keep up while the regions hold only a few blocks.
+     - ``+test=load``
+     - fail
    * - DR-3
      - Region accounting ignored blocks in flight. About 72 blocks are past
        the MAC when pause rises, so 48-block regions at 40 clients overflow by
@@ -44,19 +56,22 @@ C5 from the second.
        corrected after the encoder. Pause is taken from free space less the
        charge. A bounds write needs nothing in flight and takes effect at the
        writer's first stage.
-     - ``+test=bounds``, ``+test=segments``
+     - ``+test=region``, ``+test=short``
+     - pass
    * - DR-4
      - Idle deletion in the refill left holes in the queue lanes.
      - minor
      - Deletion moved to the buffer writer, before blocks get addresses.
-     - ``+test=client400``, ``+test=client300mix``
+     - ``+test=client400``, ``+test=mix300``
+     - pass
    * - DR-5
      - The throughput goal of 400 Gb/s cannot be reached, because overhead
        and alignment markers cap the calendar at about 399.96 Gb/s.
      - minor
      - Capacity derived in the sizing document (399.956 Gb/s). The goal is
        399.0 Gb/s.
-     - ``test_capacity`` in the model tests, ``+test=client400``
+     - ``test_capacity``, ``+test=workload``
+     - pass
    * - DR-6
      - Clock gates were off during the synchronous reset, so gated flops
        missed it. A disabled lane's enable synchronizer sat behind its own
@@ -66,14 +81,17 @@ C5 from the second.
        Enable synchronizers run on the ungated ``phy_tx_clk``. A disabled
        lane's FIFO is held in reset and the walk drops its writes.
      - ``+test=resets``, ``+test=lanes``
+     - pass
    * - DR-7
      - A reset of one side of a lane FIFO corrupted it, for example leaving
        a write pointer of 13 against a read pointer of 9.
      - serious
-     - Both pointers reset while either side's reset is active, each reset
-       synchronized into the other side. The lane sends fill blocks until both
-       sides are out of reset, and the multiframe restarts.
-     - ``+test=resets``
+     - Every reset of either side runs one clear handshake led by the write
+       side, which returns both pointers to zero. The lane sends fill blocks
+       until its FIFO runs again. The walk restarts the multiframe only when no
+       enabled lane was running.
+     - ``+test=resets``, ``+test=lanes``
+     - pass
    * - DR-8
      - Transfers were accepted during reset. The AHB slave hung during a core
        reset, the first write after a fabric reset was lost, and two MAC
@@ -82,7 +100,8 @@ C5 from the second.
      - A core-in-reset flag gives ERROR responses. The first edge that
        accepts a transfer is stated per port. ``mac_ready`` is gated by the
        synchronized core reset.
-     - ``+test=resets``, ``+test=ahb``
+     - ``+test=resets``, ``+test=idle``
+     - pass
    * - DR-9
      - The lane pin window failed with an inverter-forwarded clock: 62 ps at
        SS and 29 ps at FF against 40 ps.
@@ -93,6 +112,7 @@ C5 from the second.
        applies to ``lane*_tx``, not to the forwarded clocks.
      - flow: timing signoff of ``lane*_data`` and ``lane*_valid`` against
        ``lane*_clk`` at SS and FF
+     - not run
    * - DR-10
      - Core clock insertion delay was 472 to 496 ps with RVT cells and a
        root buffer.
@@ -100,6 +120,7 @@ C5 from the second.
      - LVT and SLVT clock cells, and the scan mux drives the branch gates
        directly. The stage budget is about 310 ps against 380 ps.
      - flow: clock tree synthesis and its insertion delay report at SS
+     - not run
    * - DR-11
      - The east part could not hold its units at 62% utilization
        (7,500 to 8,100 of 9,840 um2).
@@ -107,6 +128,7 @@ C5 from the second.
      - The macro field moves west of centre, the east part is about 90 um
        wide, and the part widths come from trial synthesis.
      - flow: trial synthesis and floorplan utilization report
+     - not run
    * - DR-12
      - The idle power ratio could not close while the 65-bit placement
        stages toggled on every position.
@@ -116,13 +138,15 @@ C5 from the second.
        the lane side, FIFO payload is written only for payload types, and
        queue selects hold while a queue is empty.
      - flow: power analysis with ``+test=idle`` and ``+test=workload``
+     - not run
    * - C1
      - A walk that interleaved instances scrambled a client spanning two
        instances.
      - serious
      - The walk follows calendar order 20 x instance + slot. The lane FIFO
-       write port takes five blocks a cycle and the FIFO holds 32 blocks.
-     - ``+test=client200x2``, ``+test=client300mix``, ``test_walk_order`` in the model tests
+       write port takes five blocks a cycle and the FIFO holds 64 blocks.
+     - ``+test=client200``, ``+test=mix300``, ``test_walk_order``
+     - pass
    * - C2
      - A full client stalled the MAC bus. ``mac_ready`` stayed low for good
        when a region never drained, for example after its last slot was
@@ -131,22 +155,26 @@ C5 from the second.
      - Obeying ``mac_pause`` is a bus rule. A segment that does not fit is
        discarded and counted, and its frame is closed by an E block. Clients
        without slots can be flushed.
-     - ``+test=segments``, ``+test=calswitch``
+     - ``+test=region``, ``+test=calswitch``
+     - pass
    * - C3
      - The decision rule counted only blocks already queued or in an issued
        refill, which limits one client to 4 blocks in two cycles
        (345.6 Gb/s).
      - serious
      - A decision may reserve the next cycle's refill for one client.
-     - ``+test=client400``, ``test_read_path`` in the model tests
+     - ``+test=client400``, ``test_read_path``
+     - pass
    * - C4
      - A lane enabled after the others ran with an empty FIFO and broke at
        their next marker gap.
      - serious
      - One gap counter on the ungated ``phy_tx_clk`` serves all lanes. A newly
        enabled lane reads only from a start fill of 24 blocks and sends fill
-       blocks until then.
+       blocks until then. It joins the running lanes, and the walk drops its
+       writes until its FIFO runs.
      - ``+test=lanes``
+     - pass
    * - C5
      - The bounds-write emptiness test (head equal to tail) accepted a full
        region and ignored the read-ahead queue.
@@ -154,4 +182,14 @@ C5 from the second.
      - A bounds write is accepted only when fill, in-flight charge, queue and
        outstanding decisions are all zero, and then resets all pointers
        together.
-     - ``+test=bounds``
+     - ``+test=region``
+     - pass
+
+The load run fails in its 80% phase. The first reports of the last run are
+these:
+
+::
+
+   ERROR at 11128.433 ns, core edge 15018: lane 2: no overhead after 2 rounds, OH_PERIOD is 2
+   ERROR at 11145.073 ns, core edge 15041: client 2 frame 360 (length 64         ) block 3 of 9: expected D(b805f0858bcf5361), got D(0000000000000047)
+   BENCH FAIL: 36 errors in test load

@@ -1,11 +1,11 @@
 Lantana-FETX integration
 ========================
 
-``fetx`` is a hard block of one level on ASAP7. It takes client frames from
-the MAC egress on its west edge, is programmed over AHB-Lite from the north,
-and drives four 100G FlexE lanes to the PHY on its east edge. Scan ports are on
-the south edge. The block contains 16 ``fakeregfile_128x64`` macros and routes
-up to M7.
+``fetx`` is a hard block of one level on ASAP7. It takes the frames of up to
+eight clients (``CLIENTS``) from the MAC egress on its west edge, is programmed
+over AHB-Lite from the north, and drives four 100G FlexE lanes to the PHY on
+its east edge. Scan ports are on the south edge. The block contains 16
+``fakeregfile_128x64`` macros and routes up to M7.
 
 Clocks
 ------
@@ -40,8 +40,8 @@ synchronizes every crossing itself.
 
 The lane clocks ``lane<n>_tx`` are gated branches of ``phy_tx_clk`` inside the
 block. Each lane leaves with its forwarded clock ``lane<n>_clk``, which the PHY
-uses to capture ``lane<n>_data`` and ``lane<n>_valid``. A disabled lane stops
-its forwarded clock.
+uses to capture ``lane<n>_data`` and ``lane<n>_valid``. A disabled lane holds
+valid low and stops its forwarded clock high.
 
 Resets
 ------
@@ -73,7 +73,8 @@ leaves the others running. At power-up the simplest order is to release
 reset) reads 0, and then ``core_rst_n`` and ``phy_rst_n``. The first edge at
 which each port accepts a transfer after its reset is given in the interface
 description. A core reset returns calendars, regions and lane enables to their
-reset values, so software must program them again.
+reset values, so every lane goes quiet until software programs the block
+again.
 
 In test mode the synchronizer outputs follow the reset ports directly, so
 the tester controls every reset.
@@ -123,6 +124,8 @@ The rules that matter for integration are these:
   *e* + 4 or later while it stays high. A segment sent in breach of this is not
   stalled. It is discarded if it does not fit, counted in ``DROPS[c]``, and the
   frame is closed by an E block.
+* ``mac_pause[c]`` stays high for a client whose region is smaller than 112
+  blocks, so such a client carries no traffic from a MAC that obeys the rule.
 * ``mac_ready`` is low during the core reset and for at most one cycle after a
   segment that yields more than eight blocks. It never stays low for lack of
   region space.
@@ -139,19 +142,23 @@ After the resets, software programs the block in this order.
 2. Set ``AM_PERIOD`` and ``AM_LENGTH`` to the PHY's marker spacing if it
    differs from the default of 10 lane cycles in 163,840, and set
    ``GROUP_ID``. ``OH_PERIOD`` and ``DELETE_THRESHOLD`` usually keep their
-   defaults.
+   defaults. The marker settings must be written only while every lane is
+   disabled, because they reach the lane side without a synchronizer.
 3. Write ``REGION[c]`` for every client. Base and size are in units of
    16 blocks, base + size must not exceed 128, and regions must not overlap
    (the block does not check this). A client served under ``mac_pause``
    needs at least 8 units, and more at 200G and above (see the sizing
-   document). A client with size 0 keeps ``mac_pause`` high.
+   document). A client with a region below 112 blocks, or with size 0,
+   keeps ``mac_pause`` high.
 4. Write the calendar. For the first bring-up the calendar in use (A after
    reset) can be written directly, because a write to it applies from the
    next position that reads it. Each entry is bit 6 (assigned) and bits 5:0
-   (client).
+   (client). An entry for a client number of 8 or above acts as unassigned.
 5. Write ``LANE_ENABLE`` for the lanes the PHY uses. Each enabled lane sends
    fill blocks until its FIFO holds 24 blocks. ``LANE_STATUS`` bits 3:0 show
-   which lane FIFOs are still in reset.
+   which lane FIFOs are not yet running. A lane enabled later joins the
+   running lanes without disturbing them, and client blocks in its slots are
+   dropped until its FIFO runs.
 6. Start the MAC. ``mac_pause`` falls for every client whose region has room.
 
 Later calendar changes go through a switch, so that the receiver sees the

@@ -126,7 +126,8 @@ Ports
      - 1
      -
      - east
-     - forwarded clock, ``lane<n>_tx`` inverted
+     - forwarded clock, ``lane<n>_tx`` inverted, held high while the lane is
+       in reset
    * - ``scan_clk``, ``scan_en``, ``test_mode``
      - in
      - 1, 1, 1
@@ -157,7 +158,7 @@ specification (MAC segment bus). ``mac_ready`` is low for at most one cycle
 after a segment that yields more than eight blocks, and never for lack of
 region space. A segment is discarded, and counted in ``DROPS``, when its charge
 exceeds the client's free space, and from then on up to the next frame start
-of the client. A segment for a client number at or above ``CLIENTS`` is
+of the client. A segment for a client number at or above ``CLIENTS`` (8) is
 discarded and counted in ``DROP_OTHER``.
 
 AHB-Lite slave
@@ -172,7 +173,9 @@ a transfer of its own. ``ahb_hprot`` and ``ahb_hburst`` are ignored.
 
 Registers marked *fabric* answer with no wait state. Registers marked *core*
 are held in the core domain and reached by a handshake, with
-``ahb_hreadyout`` low for about ten ``fab_clk`` cycles.
+``ahb_hreadyout`` low for 6 to 8 ``fab_clk`` cycles. ``ahb_hrdata`` changes
+only when a read of a fabric register is taken or a core register access ends,
+and holds its value otherwise.
 
 Register map
 ~~~~~~~~~~~~
@@ -221,7 +224,7 @@ Register map
      - core
      - RW
      - 163840
-     - bits 17:0: lane cycles from one gap start to the next
+     - bits 17:0: lane cycles from one gap start to the next, 0 acts as 1
    * - 0x018
      - ``AM_LENGTH``
      - core
@@ -239,7 +242,7 @@ Register map
      - core
      - RW
      - 1024
-     - bits 11:0: region fill at which gap blocks are deleted
+     - bits 11:0: region fill at or above which gap blocks are deleted
    * - 0x024
      - ``DROP_OTHER``
      - core
@@ -250,16 +253,17 @@ Register map
      - ``LANE_STATUS``
      - core
      - RO
-     - 0
-     - bits 3:0: lane FIFO in reset; bits 7:4: lane underrun seen since the
-       phy reset
+     - 0x0F
+     - bits 3:0: lane FIFO not running; bits 7:4: lane underrun seen since the
+       lane last left reset
    * - 0x100 + 4\ *s*
      - ``CAL_A[s]``, *s* = 0..79
      - core
      - RW
      - 0
-     - bit 6: assigned; bits 5:0: client. Slot *s* is slot *s* mod 20 of
-       instance *s* div 20
+     - bit 6: assigned; bits 5:0: client. Bit 7 reads 0. Slot *s* is slot
+       *s* mod 20 of instance *s* div 20. A client number of ``CLIENTS`` or
+       above acts as unassigned
    * - 0x300 + 4\ *s*
      - ``CAL_B[s]``
      - core
@@ -267,24 +271,28 @@ Register map
      - 0
      - as ``CAL_A``
    * - 0x800 + 32\ *c*
-     - ``REGION[c]``
+     - ``REGION[c]``, *c* = 0..\ ``CLIENTS``-1
      - core
      - RW
      - 0
-     - bits 6:0: base, bits 15:8: size, both in units of 16 blocks
+     - bits 6:0: base, bits 15:8: size, both in units of 16 blocks. Bit 7
+       reads 0
    * - 0x804 + 32\ *c*
      - ``CLIENT_STATE[c]``
      - core
      - RW
-     - 0
-     - read: bits 11:0 region fill, bit 16 empty, bit 17 damaged frame;
-       write 1 to bit 0: flush
+     - 0x10000
+     - read: bits 11:0 region fill, bit 16 empty, bit 17 damaged frame.
+       Write 1 to bit 0: flush. A write with bit 0 at 0 gets OKAY and has no
+       effect
    * - 0x808 + 32\ *c*
      - ``BLOCKS_OUT[c]``
      - core
      - RO
      - 0
-     - client blocks written into lane FIFOs
+     - the client's own blocks written into lane FIFOs: S0, D, T, the E block
+       in place of a T, and gap I blocks. Inserted I blocks and underrun E
+       blocks are not counted
    * - 0x80C + 32\ *c*
      - ``FRAMES_IN[c]``
      - core
@@ -304,7 +312,14 @@ Register map
      - 0
      - E blocks sent for this client mid-frame
 
-Counters are 32 bits and wrap. They clear only with the core reset.
+Counters are 32 bits and wrap. They clear only with the core reset, and each
+counter lags its events by three core cycles.
+
+The region fill in ``CLIENT_STATE`` counts blocks written and not yet fetched
+into the read-ahead queue, so it excludes up to eight blocks already in the
+queue, even for a client without a slot. The client is empty (bit 16) when the
+fill is 0 and the queue holds no undecided block and no decided block is
+outstanding.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -321,7 +336,8 @@ Requests that meet
      - accepted (OKAY) only when the client is empty: nothing charged in
        flight, region fill 0, queue empty and no decided block outstanding,
        and base + size is at most 128. It then sets tail, fetch, decided and
-       read pointers to the new base together. Otherwise ERROR and no change
+       read pointers to the new base together. Otherwise ERROR and no change.
+       Overlap with other regions is not checked
    * - ``REGION[c]`` write racing a segment of client *c*
      - the write is decided in one core cycle against the in-flight count, so
        either the segment is charged first and the write gets ERROR, or the
@@ -330,8 +346,9 @@ Requests that meet
    * - flush of client *c*
      - accepted (OKAY) only when client *c* has no slot in the calendar in use
        and no decided block outstanding. It discards the region fill and the
-       queue, so fetch, decided and read pointers move to the tail.
-       Blocks still in flight are written afterwards. Otherwise ERROR
+       queue, so fetch, decided and read pointers move to the tail. Blocks of
+       the client that reach the buffer during the flush are dropped with the
+       fill, and blocks still in flight after it are written. Otherwise ERROR
    * - calendar write meeting a switch
      - a write to the calendar in use applies from the next position that
        reads it. Which calendar is in use at a switch depends only on the
@@ -343,8 +360,13 @@ Requests that meet
      - ERROR. A handshake pending when the core reset asserts ends with ERROR
    * - ``LANE_ENABLE`` change
      - an enabled lane's FIFO leaves reset and the lane sends fill blocks
-       until ``LANE_START_FILL`` is reached. A disabled lane holds valid low
-       and its forwarded clock stops within 8 lane cycles
+       until ``LANE_START_FILL`` is reached. If other lanes run, the new lane
+       joins them without disturbing them, and client blocks in its slots are
+       dropped until its FIFO runs. A disabled lane holds valid low, and its
+       forwarded clock stops high within 8 lane cycles
+   * - ``AM_PERIOD`` or ``AM_LENGTH`` write while a lane is enabled
+     - not allowed, because the values reach the gap counter without a
+       synchronizer
 
 Resets
 ------
@@ -367,12 +389,13 @@ port is sampled high.
      - ERROR until the core-in-reset flag clears, which is within six
        ``fab_clk`` cycles of *e*\ 1 + 1 of ``core_clk``
    * - lanes
-     - after the phy reset or the core reset, each enabled lane sends fill
-       blocks until its FIFO holds ``LANE_START_FILL`` blocks
+     - after the phy reset, each enabled lane sends fill blocks until its FIFO
+       holds ``LANE_START_FILL`` blocks. After the core reset every lane is
+       disabled until ``LANE_ENABLE`` is written
 
-A core reset alone stops the walk and resets the lane FIFOs. The lanes keep
-sending fill blocks and keep their gaps. After the reset the calendars,
-regions and enables are back at their reset values, so software programs them
-again before traffic resumes. A phy reset alone resets the lane side and the
-FIFOs, and the walk stalls until the lanes are out of reset. A fabric reset
-alone leaves the core and lanes running.
+A core reset alone stops the walk and resets the lane FIFOs. Because it also
+clears ``LANE_ENABLE``, every lane goes quiet (valid low, forwarded clock
+stopped high). The calendars and regions are back at their reset values as
+well, so software programs them again before traffic resumes. A phy reset alone resets the lane side and the FIFOs, and the walk waits until
+an enabled lane runs again, then restarts the overhead multiframe. A fabric
+reset alone leaves the core and lanes running.

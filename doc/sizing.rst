@@ -48,6 +48,60 @@ than the lanes and the spare is 7.4% of core cycles. The lane FIFO room check
 spends this spare as holds. With every FIFO deep enough (see `Lane FIFO`_)
 the timing model holds the walk in 7.41% of cycles, exactly the spare.
 
+Client count and cell count
+---------------------------
+
+``CLIENTS`` sizes every per-client structure: the read-ahead queue of
+8 x 65 flops and its share of the five-port queue read-out, the counters, and
+the client contexts of the encoder, writer and placement. Flat trial synthesis
+with the SS libraries gives these cell counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CLIENTS``
+     - Cells
+   * - 32
+     - 240,947
+   * - 8
+     - 116,844
+
+The 24 clients between the two runs cost 124,103 cells, or about 5,200 cells
+per client, so about 75,500 cells do not scale with the client count.
+``CLIENTS`` is 8, the low end of the range 8 to 40 and the value nearest the
+85,000-instance target. The target is still missed by about 32,000 cells (see
+`Open items`_). It assumed about 45,000 fixed cells, and the difference comes
+mainly from the four 64-block lane FIFOs and the encoder's rotators.
+
+A synthesis that keeps the units apart gives the unit counts at 8 clients
+below. They add up to 151,240 cells, more than the flat count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - ingress
+     - 3,637
+   * - encoder
+     - 16,712
+   * - buffer writer
+     - 8,103
+   * - SRAM banks, excluding macros
+     - 8 x 1,119
+   * - read path
+     - 32,952
+   * - registers and counters
+     - 11,223
+   * - lane FIFO
+     - 4 x 16,796
+   * - lane launch
+     - 4 x 563
+   * - gap counter
+     - 110
+   * - clock and reset
+     - 94
+
 Region charge and the smallest region
 -------------------------------------
 
@@ -87,13 +141,14 @@ above the threshold, rounded up to a whole unit.
      - 160 blocks (10 units)
 
 Sixteen regions of 128 blocks fill the 2048-block buffer, so at most 16
-clients can run under ``mac_pause`` at the same time. With 40 clients the
-buffer allows three units (48 blocks) per client. Such a region is always
-below the threshold, so ``mac_pause`` never falls for it and a MAC that obeys
-the pause rule sends nothing to it. A client with a region below 112 blocks
-can carry traffic only from a MAC that ignores ``mac_pause`` for it, sends at
-most one segment every ``PAUSE_REACTION`` cycles and keeps its own count of
-the free space.
+clients can run under ``mac_pause`` at the same time, which covers
+``CLIENTS`` = 8 with room to spare.
+
+The free space of a region below 112 blocks never reaches the threshold, so the
+region keeps ``mac_pause`` high at all times and a MAC that obeys the pause
+rule sends nothing to it. Forty clients in 2048 blocks get three units (48
+blocks) each, so the check against 40 clients fails. This is a limit of the
+design and is listed under `Open items`_.
 
 Read-ahead queues
 -----------------
@@ -250,14 +305,16 @@ round-robin refills without a reservation.
 
 The same model run over 4000 cycles gives the sustained walk rate for a range
 of calendars, in positions per cycle (at least 4.63 is needed). The second
-column uses the refill order of the specification. The third puts the client
-with the fewest covered blocks (*F* - *D*) first.
+column uses plain round robin among the clients with blocks to fetch. The
+third puts the client with the fewest covered blocks (*F* - *D*) first. The
+model is not limited to ``CLIENTS``, so some calendars have more clients than
+the block supports.
 
 .. list-table::
    :header-rows: 1
 
    * - Calendar
-     - Specified order
+     - Round robin
      - Fewest covered first
    * - one client of 80 slots
      - 5.00
@@ -282,10 +339,15 @@ The last calendar puts a single-slot client in every fourth slot (slot *s*
 with *s* mod 4 = 3 goes to client 10 + *s* div 4, the others to client
 *s* mod 8). Every single-slot client has one block to fetch after each read,
 so round robin spends most refills on one-block fetches, and the six large
-clients, which need ten blocks a round each, fall behind. The specified order
-sustains every calendar with equal shares but not every mix of large and
-single-slot clients. Ordering by the fewest covered blocks sustained all
-calendars tried, including a search for the worst one.
+clients, which need ten blocks a round each, fall behind. Round robin sustains
+every calendar with equal shares but not every mix of large and single-slot
+clients. Ordering by the fewest covered blocks sustained all calendars tried,
+including a search for the worst one.
+
+The RTL uses a coarser order. Its background pick serves clients with no
+covered block first and the other clients after them, each class in round
+robin, and puts clients waiting to start a frame last. The table does not
+cover this order.
 
 Lane FIFO
 ---------
@@ -349,15 +411,17 @@ receiving clock after it changes.
      - 0
      - 18
 
-A depth of 32 blocks is too small for the room check as specified. With the
-start fill of 24, the lanes start about 70 cycles apart, and the first lane runs
-dry before the last one starts. In steady state the burst in flight leaves
-too few blocks in the FIFO to cover the synchronizer delay, so with three-cycle
-synchronizers the lanes underrun continuously and the walk loses more than its
-spare. From 44 blocks on, no lane underruns and the holds fall to the 7.41%
-spare. A depth of 48 keeps a few blocks of margin. A depth of 64 is the next
-size for plain binary-reflected Gray pointers and needs 7-bit pointers
-(``LANE_FIFO_PTR_BITS``).
+A depth of 32 blocks is too small for the room check. With the start fill of
+24, the lanes start about 70 cycles apart, and the first lane runs dry before
+the last one starts. In steady state the burst in flight leaves too few blocks
+in the FIFO to cover the synchronizer delay, so with three-cycle synchronizers
+the lanes underrun continuously and the walk loses more than its spare. From
+44 blocks on, no lane underruns and the holds fall to the 7.41% spare.
+
+The lane FIFO holds 64 blocks, the next power of two above 44, which leaves
+20 blocks of margin and keeps the entry pointers plain binary-reflected Gray
+counts. Block pointers are 7 bits (``LANE_FIFO_PTR_BITS``). The start fill
+is 24 blocks (``LANE_START_FILL``).
 
 During a marker gap every lane stops reading for 10 lane cycles (20 blocks).
 The FIFOs fill, the walk holds, and every lane resumes with a full FIFO, so the
@@ -380,7 +444,13 @@ Pipeline depths
    * - pointer synchronizers of a lane FIFO
      - 2 to 3 cycles of the receiving clock
    * - encoder
-     - at most 5 stages
+     - 5 stages (segment accepted at edge *e*, word after edge *e* + 4)
+   * - buffer writer
+     - 2 stages (fill rises at the bank-write edge)
+   * - counter event to count
+     - 3
+   * - flush request to answer in the read path
+     - 3
 
 Core clock insertion delay
 --------------------------
@@ -398,9 +468,9 @@ stage.
      - Budget (ps, SS)
    * - port buffer
      - 30
-   * - scan mux (``fetx_clock_mux``)
+   * - scan mux (``fetx_clock_mux``, ``AO22x2`` SLVT)
      - 45
-   * - branch gate (``fetx_clock_gate``)
+   * - branch gate (``fetx_clock_gate``, ``ICGx4`` SLVT)
      - 45
    * - tree, five levels of 32 ps
      - 160
@@ -441,3 +511,22 @@ inverter-forwarded clock came to 62 ps at SS and 29 ps at FF, outside this
 window at SS. The 30 ps setup uncertainty of the lane clocks applies to
 ``lane<n>_tx``, which launches data and clock alike, and is not applied a
 second time to the forwarded clocks.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State
+   * - cell count
+     - 116,844 cells at ``CLIENTS`` = 8 against the 85,000-instance target
+   * - regions under the pause rule
+     - at most 16 regions of 128 blocks. Forty clients of 48 blocks cannot
+       carry traffic from a MAC that obeys ``mac_pause``
+   * - throughput at partial load
+     - ``+test=load`` fails in its 80% phase (eight clients of ten slots,
+       64- and 65-byte frames). The lanes run empty, because one refill per
+       cycle cannot keep up while the regions hold only a few blocks (DR-2 in
+       the design review)

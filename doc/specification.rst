@@ -23,8 +23,9 @@ Parameters and sizes
      - Value
      - Meaning
    * - ``CLIENTS``
-     - set from trial synthesis, range 8 to 40
-     - client contexts (client numbers 0 to CLIENTS-1)
+     - 8
+     - client contexts (client numbers 0 to 7), set from trial synthesis as
+       derived in the sizing document
    * - ``BANKS``
      - 8
      - SRAM banks, each two ``fakeregfile_128x64`` macros
@@ -49,6 +50,15 @@ Parameters and sizes
    * - ``LANE_FIFO_BLOCKS``
      - 64
      - blocks in each lane FIFO
+   * - ``LANE_START_FILL``
+     - 24
+     - lane FIFO fill at which a lane starts reading
+   * - ``PAUSE_REACTION``
+     - 4 core cycles
+     - reaction time of the MAC to ``mac_pause``
+   * - ``PAUSE_THRESHOLD``
+     - 112 blocks
+     - free space below which ``mac_pause`` is high
 
 Clients are numbered by ``mac_client``. A segment for a client number of
 ``CLIENTS`` or above is discarded and counted in the global drop counter.
@@ -116,10 +126,14 @@ So every S0 block starts on a block boundary, and the gap between frames is
 the characters after the terminate character in the T block plus the gap block,
 9 to 16 characters. The gap block is the only deletable block. It is marked
 deletable when the T block before it is T0 to T3, which leaves at least five
-characters of gap if it is deleted.
+characters of gap if it is deleted. The gap block after the E block of an
+errored frame (see `MAC segment bus`_) is never deletable.
 
 A frame that has lost a segment (see `Ingress and region charge`_) is closed by
-one E block in place of its T and I blocks. Its partial block is dropped.
+one E block in place of its T and I blocks, and its partial block is dropped.
+The E block is sent only if the frame's S0 block was sent. A frame whose start
+segment was lost is not sent at all and shows only in the client's drop
+counter.
 
 Rate adaptation
 ~~~~~~~~~~~~~~~
@@ -129,13 +143,27 @@ Client rate and slot rate are matched in three places.
 * Deletion. The buffer writer drops a deletable gap block when the client's
   region holds at least ``DELETE_THRESHOLD`` blocks (register, in blocks).
 * Insertion. The placement sends an I block in a client's slot when the client
-  is at a frame boundary and its next block is not available in time.
+  is at a frame boundary and its next block is not available in time, or when
+  the client is waiting to start a frame (below).
 * Hold. Mid-frame, when a block is in the region but not yet in the read-ahead
   queue and cannot be brought in time, the placement holds the whole walk group
   for a cycle.
 
 When the client is mid-frame and its region holds no further block, the
 placement sends an E block in the slot and counts an underrun for the client.
+
+A client at a frame boundary waits to start its next frame until one of these
+holds:
+
+* the last block written to its region ends a frame (T, I or E),
+* its region fill is at least 16 blocks,
+* its read-ahead queue holds eight blocks not yet decided and its region at
+  least eight more.
+
+While it waits, its slots carry I blocks and its decided pointer stays. This
+keeps a shallow region from starting a frame with only a few blocks written,
+which would otherwise be followed by refills of one or two blocks and by walk
+holds.
 
 MAC segment bus
 ---------------
@@ -182,7 +210,6 @@ Rules for the MAC:
 * A frame may be of any length from one byte.
 * ``mac_pause[c]`` asserted at edge *e* means the MAC sends no segment for
   client *c* at edge *e* + ``PAUSE_REACTION`` or later while it stays high.
-  ``PAUSE_REACTION`` is 4 core cycles.
 
 A frame marked errored by ``mac_err`` is sent with its T block replaced by an E
 block (and its gap block kept), so the receiver sees an errored frame.
@@ -216,26 +243,26 @@ region space, so one full client cannot stop the others.
 every segment that can still arrive after the pause is seen. It is also high
 for a client with no region (size 0) and during the core reset.
 
-The smallest useful region is therefore 112 blocks plus the blocks that a
-client needs buffered to ride across its slot spacing, rounded up to 128 blocks
-(8 units). Forty clients of 48 blocks (3 units) fit in 2048 blocks, but run
-with ``mac_pause`` high except when their region is nearly empty, so they
-carry traffic only with a MAC that sends a segment at most every
-``PAUSE_REACTION`` cycles. Sixteen clients of 128 blocks fill the buffer.
+A region below 112 blocks never has that much free space, so it keeps
+``mac_pause`` high at all times and a MAC that obeys the pause rule sends
+nothing to it. The smallest region for such a MAC is 128 blocks (8 units), and
+at most 16 of them fit in the buffer. The derivation is in the sizing
+document.
 
 Encoder
 -------
 
 The encoder takes one segment a cycle and emits words of up to eight blocks of
 one client, each with a deletable flag. It keeps for each client the partial
-block (up to seven bytes and their count), the in-frame flag and the damaged
-flag. A segment that yields more than eight blocks takes two cycles, and the
-ingress holds the next segment meanwhile. Blocks of one client leave in stream
-order, and words of different clients may interleave.
+block (up to seven bytes and their count) and the in-frame flag. Blocks of one
+client leave in stream order, and words of different clients may interleave.
 
-The pipeline is at most five stages. A client's context is forwarded from the
-later stages to a following segment of the same client, so back-to-back
-segments of one client run at full rate.
+The encoder has five register stages. A segment accepted at edge *e* gives its
+word after edge *e* + 4. A segment that yields more than eight blocks is
+replayed for one cycle to give its second word, and the encoder's ready is low
+for that cycle while the ingress holds the next segment. A client's context is
+forwarded from the later stages to a following segment of the same client, so
+back-to-back segments of one client run at full rate.
 
 Buffer writer and banks
 -----------------------
@@ -244,14 +271,27 @@ Block address *a* (0 to 2047) lives in bank *a* mod 8, row *a* div 8, macro
 (*row* mod 2) of the bank, at macro address *row* div 2. A region has a base
 and a size, both multiples of 16 blocks, so a wrap keeps bank and macro order.
 
-The writer takes a word, drops deletable gap blocks when the region fill is at
-or above ``DELETE_THRESHOLD``, packs the rest, and writes them at the client's
-tail, one per bank. A written block is readable by the refill from the next
-cycle. Each bank also keeps the control flag of each of its 256 blocks in flops
-beside the macros, so a macro stores only the 64-bit payload.
+The writer has two stages. The first drops deletable gap blocks when the
+region fill is at or above ``DELETE_THRESHOLD``, packs the rest and rotates
+them onto the banks from the client's tail. The second writes them, one per
+bank, and the region fill rises at that bank-write edge. The threshold is
+compared with the fill of the cycle before, to keep the compare out of the
+packing path. A written block is readable by the refill from the next cycle.
 
-Each bank is behind ``fetx_sram_bank``, whose two macros are behind
-``fetx_sram_wrap``.
+Each bank keeps the control flag of each of its 256 blocks in flops beside the
+macros, so a macro stores only the 64-bit payload. Each bank is behind
+``fetx_sram_bank``, whose two macros are behind ``fetx_sram_wrap``.
+
+A bounds write (``REGION``) is answered exactly one cycle after it reaches the
+writer, with its done and ok flags and the clear of the client's read-path
+state in the same cycle. It is refused for a client number of ``CLIENTS`` or
+above, for a client that is not empty, when base + size exceeds 128 units, and
+when a segment of that client is charged in the same cycle. Overlap between
+regions is not checked.
+
+A flush takes two cycles in the writer and moves the tail back by the region
+fill. Words of the flushed client that reach the writer in those two cycles
+are dropped with the fill.
 
 Read path
 ---------
@@ -298,22 +338,24 @@ Refill scheduler
 
 Each cycle the scheduler selects at most one client for a refill. A refill
 selected in cycle *s* presents its addresses to the macros in cycle *s* + 1,
-and the data is written into the queue lanes at the end of cycle *s* + 2. It
-fetches the blocks from *F* up to, but not including, the smaller of *T* and
-*D* + 8, with *T*, *F* and *D* as they stand at the start of cycle *s*. Lanes of
-blocks below *D* are read out no later than cycle *s* + 2, so no unread block
-is overwritten.
+together with the fetch count to the writer, and the data is written into the
+queue lanes at the end of cycle *s* + 2. It fetches the blocks from *F* up to,
+but not including, the smaller of *T* and *D* + 8, with *T*, *F* and *D* as
+they stand at the start of cycle *s*. Lanes of blocks below *D* are read out
+no later than cycle *s* + 2, so no unread block is overwritten.
 
-The client is chosen in this order:
+The client is the one that the decision in cycle *s* reserved (below).
+Otherwise it is a background pick, made one cycle ahead and dropped if the
+client has nothing left to fetch in cycle *s*. The background pick considers
+clients with blocks to fetch and fewer than eight covered blocks (*F* - *D*),
+in this order:
 
-1. the client that the decision in cycle *s* reserved (below),
-2. otherwise, among clients with blocks to fetch, the one with the fewest
-   covered blocks (*F* - *D*), and among equals round robin from the last
-   client served.
+1. clients with no covered block (*F* = *D*),
+2. other clients,
+3. clients waiting to start a frame with no covered block,
+4. other clients waiting to start a frame.
 
-Plain round robin among all clients with blocks to fetch is not enough. Six
-clients of ten slots and twenty of one slot then get only 4.0 positions a
-cycle in the reference model, against 4.63 needed.
+Within each class the pick is round robin from the last client served.
 
 Placement and the walk
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -329,13 +371,14 @@ two instances) and decides each as a client block, an I block, an E block or an
 overhead block, or holds the whole group. For the *j*-th position of client *c*
 in the group, the block is *D* + *j*:
 
-* it is covered if it is below *F*, or if the client holds this cycle's
-  reservation,
+* a client waiting to start a frame gets an I block,
+* otherwise the block is covered if it is below *F*, or if the client holds
+  this cycle's reservation,
 * a client whose first uncovered block is below *T* takes the reservation if it
   is still free in this cycle (lowest group position first),
 * a covered block is decided as the client's block,
-* a block at or above *T* (not written) is an I block at a frame boundary and an
-  E block with an underrun mid-frame,
+* a block at or above *T* (not written) is an I block at a frame boundary and
+  an E block with an underrun mid-frame,
 * an uncovered block that is written is an I block at a frame boundary and
   holds the group mid-frame.
 
@@ -346,12 +389,23 @@ decided pointer has then reached the tail). For a written block that is not
 covered, the client is at a boundary when no block of it is decided and not yet
 read out, and the last block of it read out of the queue was a T, I or E block.
 Judging unwritten blocks by the read-out alone would send E blocks between
-frames to any client whose slots are closer than three cycles. An unassigned
-slot carries an E block.
+frames to any client whose slots are closer than three cycles.
 
-A group is also held when an enabled lane's FIFO lacks room for the group's
-writes to that lane, counting writes decided and not yet done. Writes to a
-disabled lane are dropped and its room is not checked.
+An unassigned slot carries an E block and counts no underrun. A calendar entry
+whose client number is ``CLIENTS`` or above is treated as unassigned.
+
+A group is also held when a running lane's FIFO lacks room for the group's
+writes to that lane, counting writes decided and not yet done. Writes to a lane
+that is disabled or not yet running are dropped and its room is not checked.
+Client blocks placed in that lane's slots are lost and not counted in
+``BLOCKS_OUT``.
+
+The walk waits while at least one lane is enabled and no enabled lane is
+running, as after a reset. When the first enabled lane runs, the walk restarts
+from instance 0 with a new overhead multiframe and the calendar named by
+``CAL_SELECT``. A lane that is enabled while others run joins them without
+stopping the walk, so the other instances are not disturbed. With every lane
+disabled the walk runs and drops every write.
 
 *D* of each client advances by the number of its blocks decided in the cycle,
 up to five, in a one-cycle loop.
@@ -381,13 +435,22 @@ Six cycles from decision to lane FIFO write, within the seven allowed. A
 block-type code travels with each position (client, overhead, idle, error).
 The 65-bit stages load only for client and overhead blocks.
 
+Flush
+~~~~~
+
+A flush request is answered three cycles after it reaches the read path. It is
+accepted only when the client has no slot in the calendar in use and no slot
+in the walk stages, and no decided block is outstanding. The queue is then
+emptied, and the writer moves the tail back as described in
+`Buffer writer and banks`_.
+
 Overhead
 ~~~~~~~~
 
 Each instance sends one overhead block before a calendar round every
-``OH_PERIOD`` rounds (register, 1023 by default, so one block in 20,461). Eight
-overhead blocks form an overhead frame, 32 frames a multiframe. Block *k* of
-frame *f* of instance *i*:
+``OH_PERIOD`` rounds (register, 1023 by default, so one block in 20,461).
+Eight overhead blocks form an overhead frame, 32 frames a multiframe. Block *k*
+of frame *f* of instance *i*:
 
 .. list-table::
    :header-rows: 1
@@ -414,9 +477,12 @@ frame *f* of instance *i*:
 C is the calendar in use (0 for A), OMF is bit 4 of *f*. The CRC is CRC-16 with
 polynomial 0x1021, initial value 0xFFFF, no final inversion, most significant
 bit first, over the 21 bytes block 0 bytes 1 to 7, block 1 bytes 0 to 7 and
-block 2 bytes 0 to 5.
+block 2 bytes 0 to 5. It accumulates over blocks 0 and 1 as they were sent, so
+it matches the bytes on the lane even when a calendar entry is written within
+the frame.
 
-A calendar entry is 8 bits, bit 6 = assigned and bits 5:0 = client.
+A calendar entry is 8 bits, bit 6 = assigned and bits 5:0 = client. Bit 7 is
+not stored and reads 0.
 
 Calendar switch
 ~~~~~~~~~~~~~~~
@@ -429,27 +495,43 @@ takes effect at the next position that reads it.
 Lane FIFOs and lanes
 --------------------
 
-Each lane FIFO holds 64 blocks, with a two-bit type code per block (client or
-overhead payload, idle, error). It is written up to five blocks a cycle on
-``core_clk`` and read two blocks a lane cycle on ``lane<n>_tx``. Both pointers
-are Gray coded and cross through synchronizer wrappers. Payload flops are
-written only for payload types.
+Each lane FIFO holds 64 blocks as 32 entries of two blocks, with a two-bit type
+code per block (0 client or overhead payload, 1 idle, 2 error). Code 3 is sent
+as an E block. The FIFO is written up to five blocks a cycle on ``core_clk``
+and read one entry a lane cycle on ``lane<n>_tx``. Payload flops are written
+only for payload types.
 
-Both pointers reset while the core reset, the phy reset or the lane's disable
-is active, each reaching the other side through its own synchronizer. While a
-lane's FIFO is in reset the walk drops its writes and ignores its fill.
+The pointers count entries and cross as Gray codes through synchronizer
+wrappers. The write side publishes complete entries one per core cycle, so
+the Gray code moves by at most one step between two samples of the read
+clock. The free count seen by the walk lags the reads, so it errs low.
+
+Every reset of either side (the core reset, the phy reset or the lane's
+disable) runs one clear handshake led by the write side, which returns both
+pointers to zero. The write side runs again only after the handshake is
+complete.
 
 One alignment-marker gap counter on the ungated ``phy_tx_clk`` serves all
-lanes. It counts lane cycles from the phy reset. For ``AM_LENGTH`` lane cycles
-out of every ``AM_PERIOD`` (registers, 10 and 163,840 by default, so 20 blocks
-in 327,680) every lane holds ``lane<n>_valid`` low, reads nothing and drives
-data 0.
+lanes. It counts lane cycles from the release of the phy reset, and the gap is
+the first ``AM_LENGTH`` lane cycles of every ``AM_PERIOD`` (registers, 10 and
+163,840 by default, so 20 blocks in 327,680). ``AM_PERIOD`` 0 acts as 1.
+During a gap every lane holds ``lane<n>_valid`` low, reads nothing and drives
+data 0. Both registers reach the counter without a synchronizer, so they are
+static values and are written only while every lane is disabled.
 
-A lane that comes out of reset or is enabled sends fill blocks (two E blocks a
-cycle, valid high outside gaps) until its FIFO holds 24 blocks
-(``LANE_START_FILL``), then reads one entry of two blocks each lane cycle
-outside gaps. A lane whose FIFO is then found empty sends fill blocks for that
-cycle and counts a lane underrun.
+A lane that leaves reset sends fill blocks (two E blocks a cycle, valid high
+outside gaps). From the cycle after its FIFO first holds ``LANE_START_FILL``
+blocks it reads one entry each lane cycle outside gaps. A lane that then finds
+its FIFO empty sends fill blocks for that cycle and sets its underrun flag
+(``LANE_STATUS``). The flag clears when the lane is reset, which includes a
+disable.
+
+Each lane enable reaches the phy domain through a synchronizer. The lane's
+clock gate opens with the synchronized enable, and the lane leaves reset two
+gated edges later. On disable the lane enters reset at the next edge and the
+gate stays open for three more edges, so the lane registers take the reset and
+the forwarded clock samples valid low before it stops. A core reset clears
+``LANE_ENABLE``, so every lane goes quiet until it is enabled again.
 
 Lane launch
 ~~~~~~~~~~~
@@ -459,14 +541,17 @@ XOR cell whose other input is held low. The forwarded clock ``lane<n>_clk`` is
 the XOR of a rising-edge and a falling-edge toggle register, set so that the
 output is ``lane<n>_tx`` inverted. Clock and data see the same cell and the
 same clock-to-output delay, and data changes half a period before each rising
-edge of ``lane<n>_clk``.
+edge of ``lane<n>_clk``. While the lane is in reset the forwarded clock is held
+high and data and valid are 0.
 
 Registers
 ---------
 
 The AHB-Lite slave runs on ``fab_clk``. Registers on the core side are reached
-through a request and acknowledge handshake, with ``ahb_hreadyout`` low
-meanwhile. The register map and responses are in the interface description.
+through a four-phase request and acknowledge handshake, with
+``ahb_hreadyout`` low meanwhile. The counters run on a gated branch of the core
+clock and lag their events by three core cycles. The register map and
+responses are in the interface description.
 
 Clocks and resets
 -----------------
@@ -477,7 +562,9 @@ scan mux behind ``fetx_clock_mux`` that selects ``scan_clk`` while
 with banks, refill with read-ahead queues, counters), each behind
 ``fetx_clock_gate``. The placement and the lane FIFO write side stay on the
 ungated branch. Each lane clock ``lane<n>_tx`` comes from its own gate on
-``phy_tx_clk``.
+``phy_tx_clk``. ``fetx_clock_gate`` is an ``ICGx4`` cell and
+``fetx_clock_mux`` an ``AO22x2`` cell, both SLVT, because the kit has no clock
+mux cell.
 
 Each reset is released through a synchronizer behind ``fetx_reset_sync``,
 whose flops clear asynchronously and stay off the scan chains. In test mode the
@@ -493,7 +580,7 @@ of the domain.
      - Minimum length
    * - ``core_rst_n``
      - ingress, encoder, writer, region state, read path, placement, core
-       registers and counters, lane FIFO write sides
+       registers (``LANE_ENABLE`` included) and counters, lane FIFO write sides
      - 16 core cycles
    * - ``phy_rst_n``
      - gap counter, lane FIFO read sides, lane launch, lane enable synchronizers
