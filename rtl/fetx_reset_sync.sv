@@ -7,6 +7,8 @@ module fetx_reset_sync (
 
   logic first_released;
   logic second_held;
+  logic reset_port;
+  logic functional;
 
   // first stage is set and second cleared by the port, so neither needs an inverter
   DFFASRHQNx1_ASAP7_75t_R u_first (
@@ -25,7 +27,24 @@ module fetx_reset_sync (
     .QN     (second_held)
   );
 
-  // test bypass
-  assign reset = test_mode ? !reset_n : second_held;
+  // test bypass from kit cells, so that case analysis on test_mode cuts the
+  // port's path in functional mode
+  INVx1_ASAP7_75t_R u_port_invert (
+    .A (reset_n),
+    .Y (reset_port)
+  );
+
+  INVx1_ASAP7_75t_R u_mode_invert (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (reset_port),
+    .B1 (functional),
+    .B2 (second_held),
+    .Y  (reset)
+  );
 
 endmodule

@@ -20,6 +20,7 @@ module fetx_sram_bank
   logic [ROWS-1:0]         flags;
   logic                    rd_macro;
   logic                    rd_flag;
+  logic [BANK_ROW_BITS-1:0] rd_flag_row;
 
   // even rows in macro 0, odd rows in macro 1
   assign macro_wr_en = {wr_en && wr_row[0], wr_en && !wr_row[0]};
@@ -44,13 +45,16 @@ module fetx_sram_bank
       flags[wr_row] <= wr_data[PAYLOAD_BITS];
   end
 
-  // read select and flag
+  // the flag is read from the registered row beside the macro read, since the
+  // row arrives late in the address cycle. no write reaches a row between its
+  // fetch and the capture of its data
   always_ff @(posedge rd_clk) begin
-    if (rd_en) begin
-      rd_macro <= rd_row[0];
-      rd_flag <= flags[rd_row];
-    end
+    if (rd_en)
+      rd_flag_row <= rd_row;
   end
+
+  assign rd_macro = rd_flag_row[0];
+  assign rd_flag = flags[rd_flag_row];
 
   assign rd_data = {rd_flag, macro_data[rd_macro]};
 

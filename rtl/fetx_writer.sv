@@ -98,6 +98,7 @@ module fetx_writer
   // stage 2
   logic                        stage_valid;
   logic [CLIENT_BITS-1:0]      stage_client;
+  logic [CLIENTS-1:0]          stage_hits;
   logic [3:0]                  stage_written;
   logic                        stage_end;
   logic                        word_end;
@@ -233,9 +234,12 @@ module fetx_writer
   always_ff @(posedge clk) begin
     if (reset) begin
       stage_valid <= 1'b0;
+      stage_hits <= '0;
       bank_wr_en <= '0;
     end else begin
       stage_valid <= word_valid;
+      for (int c = 0; c < CLIENTS; c++)
+        stage_hits[c] <= word_valid && word_client == CLIENT_BITS'(c);
       for (int j = 0; j < BANKS; j++)
         bank_wr_en[j] <= word_valid && !discard && rotation[POSITION_BITS][j][BLOCK_BITS];
     end
@@ -342,7 +346,8 @@ module fetx_writer
     assign advanced = word_valid && !discard && word_client == CLIENT_BITS'(c);
     assign flushed = tail_back_valid && tail_back_client == CLIENT_BITS'(c);
     assign rewinding = rewind_valid && rewind_client == CLIENT_BITS'(c);
-    assign stage_hit = stage_valid && stage_client == CLIENT_BITS'(c);
+    // decoded a stage early to keep the compare off the fill update
+    assign stage_hit = stage_hits[c];
     assign written = stage_hit ? stage_written : '0;
     assign fetched = fetch_valid && fetch_client == CLIENT_BITS'(c) ? fetch_count : '0;
 
