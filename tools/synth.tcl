@@ -29,7 +29,7 @@ link_design fetx
 read_sdc -read_dir /opt/signoff constraints/fetx_func.sdc
 
 # the wrappers' cells stay as written: gates, reset flops, launch xors, root muxes
-set wrapper_cells [get_cells -hierarchical -filter "ref_name =~ ICG* || ref_name =~ DFFASRHQN* || ref_name =~ XOR2x2* || ref_name =~ AO22x2* || ref_name =~ fakeregfile*"]
+set wrapper_cells [get_cells -hierarchical -filter "ref_name =~ ICG* || ref_name =~ DFFASRHQN* || ref_name =~ XOR2x2* || ref_name =~ AO22x2* || ref_name =~ INVx1_ASAP7_75t_R || ref_name =~ fakeregfile*"]
 set_dont_touch $wrapper_cells
 
 # clock gates for register enables, under the branch gates as well
