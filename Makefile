@@ -14,7 +14,7 @@ export BUILD_DIR := $(BUILD)
 
 include tools/tools.mk
 
-.PHONY: all synth units units-run floorplan place picture check-floorplan early ci clean FORCE
+.PHONY: all synth units units-run floorplan place picture check-floorplan early model-test bench ci clean FORCE
 
 all: place picture check-floorplan
 
@@ -63,10 +63,17 @@ check-floorplan: $(BUILD)/place/fetx.odb
 	CHECK_DEF=$(BUILD)/place/fetx.def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
 early: $(BUILD)/place/fetx.odb
-	signoff run signoff/fetx.toml --early $(BUILD)/place/fetx.def
+	signoff run signoff/fetx.toml --early $(BUILD)/place/fetx.def -j $(NUM_THREADS)
 
-ci:
-	signoff run signoff/fetx.toml --only lock,design,bench
+# reference model against the cases derived from the specification
+model-test:
+	python3 -m pytest -q -p no:cacheprovider tests
+
+# the bench as sign-off runs it, with its own output folder
+bench:
+	signoff run signoff/fetx.toml --only lock,design,bench --out $(BUILD)/signoff-bench -j $(NUM_THREADS)
+
+ci: model-test bench
 	$(MAKE) place check-floorplan early
 
 clean:

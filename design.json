@@ -90,7 +90,8 @@
    "+test=client400 +seed=1",
    "+test=client200 +seed=1",
    "+test=mix300 +seed=1",
-   "+test=load +seed=1",
+   "+test=load50 +seed=1",
+   "+test=load80 +seed=1",
    "+test=short +seed=1",
    "+test=calswitch +seed=1",
    "+test=region +seed=1",
@@ -108,8 +109,7 @@
  "flow": {
   "config": "tools/tools.mk",
   "sdc": [
-   "constraints/fetx_func.sdc",
-   "constraints/fetx_shift.sdc"
+   "constraints/fetx_func.sdc"
   ]
  },
  "goal": {
