@@ -42,3 +42,8 @@ The bench now runs the two phases apart (``load50`` and ``load80``).
 frames held back) was not diagnosed further, because the design is built at
 8 clients. The change also cost the 32-client workload about 0.8 Gb/s
 (399.19 against 399.97); at 8 clients the workload gives 399.978.
+
+One further trial kept clients that wait to start a frame from taking the
+next cycle's refill reservation. It made ``load80`` fail earlier (4,874 ns
+against 9,679 ns), so it was not kept: a waiting client's reservation also
+fetches the start of its frame, which it needs soon after.
