@@ -13,17 +13,15 @@ XCHECK_OPTIONS = --timescale 1ns/1ps -nospecify --seed $(XCHECK_SEED)
 # the kit ships models under the RVT names only, so the LVT and SLVT cells
 # are renamed copies. the UDPs are guarded, so the copies do not redefine them
 KIT_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-KIT_MODELS = $(KIT_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-             $(KIT_MODEL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v \
-             $(KIT_MODEL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+KIT_MODELS = $(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)
 
 .PHONY: xcheck $(XCHECK_DIR)/files.f
 
-$(XCHECK_CELLS): $(KIT_MODELS)
+$(XCHECK_CELLS): $(KIT_MODELS) tools/sim.mk
 	@mkdir -p $(@D)
-	cat $^ > $@
-	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $^ >> $@
-	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $^ >> $@
+	cat $(KIT_MODELS) > $@
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(KIT_MODELS) >> $@
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(KIT_MODELS) >> $@
 
 $(XCHECK_DIR)/files.f: $(XCHECK_CELLS)
 	printf '%s\n' $(XCHECK_FILES) > $@
