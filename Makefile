@@ -12,7 +12,10 @@ HASH_DIR := $(BUILD)/hash
 export NUM_THREADS FLOW_HOME RTL_FILES SYNTH_DIR
 export BUILD_DIR := $(BUILD)
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
+include tools/sim.mk
 
 .PHONY: all synth units units-run floorplan place picture check-floorplan early model-test bench ci clean FORCE
 
@@ -73,7 +76,7 @@ model-test:
 bench:
 	signoff run signoff/fetx.toml --only lock,design,bench --out $(BUILD)/signoff-bench -j $(NUM_THREADS)
 
-ci: model-test bench
+ci: model-test bench xcheck
 	$(MAKE) place check-floorplan early
 
 clean:

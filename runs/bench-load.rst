@@ -38,7 +38,7 @@ Two changes (commit fdf3fb8) reduced the holds:
      - 50% phase passes; 80% phase still fails with lane underruns
 
 The bench now runs the two phases apart (``load50`` and ``load80``).
-``load80`` is listed in tb/pending. The 32-client end-of-run fault (last
+``load80`` is listed in signoff/pending. The 32-client end-of-run fault (last
 frames held back) was not diagnosed further, because the design is built at
 8 clients. The change also cost the 32-client workload about 0.8 Gb/s
 (399.19 against 399.97); at 8 clients the workload gives 399.978.
