@@ -47,3 +47,32 @@ One further trial kept clients that wait to start a frame from taking the
 next cycle's refill reservation. It made ``load80`` fail earlier (4,874 ns
 against 9,679 ns), so it was not kept: a waiting client's reservation also
 fetches the start of its frame, which it needs soon after.
+
+A third trial read, at each decision, the end flag that the read-ahead queue
+keeps beside every block, for the client's last decided block once its queue
+entry had landed (refills selected three or more cycles earlier). A client
+whose last decided block is a T, I or E block then counts as at a frame
+boundary even while that block is not yet read out, so the frame-start wait
+also applies to clients with decisions in flight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Committed RTL
+     - With the end flag
+   * - ``load50``
+     - passes, 41,760 mid-frame E blocks in 4,219 frames
+     - passes, 18 mid-frame E blocks
+   * - ``load80``
+     - lanes run empty at 9,679 ns
+     - no lane underrun; fails at the end: client 6 keeps 4 blocks and
+       ``BLOCKS_OUT[6]`` is one short of the blocks seen
+   * - ``workload``
+     - passes, 399.978 Gb/s
+     - 399.737 Gb/s; fails at the end: client 3 keeps one block in its queue
+       (waiting, with the writer's last-block bit clear) and ``BLOCKS_OUT[3]``
+       is one short
+
+The end-of-run fault was not diagnosed in this session, so the trial is not
+in the RTL. It is the next step for ``load80``.
