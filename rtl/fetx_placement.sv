@@ -57,6 +57,7 @@ module fetx_placement
   output logic [WALK_WIDTH-1:0][RA_DEPTH-1:0]     end_lane,
   output logic [WALK_WIDTH-1:0]                   read_load,
   input  logic [WALK_WIDTH-1:0]                   read_end,
+  input  logic [CLIENTS-1:0][RA_DEPTH-1:0]        queue_end,
 
   output logic                                    overhead_valid,
   output logic [1:0]                              overhead_instance,
@@ -88,6 +89,12 @@ module fetx_placement
   logic [CLIENTS-1:0]                       outstanding;
   logic [CLIENTS-1:0]                       last_end;
   logic [CLIENTS-1:0]                       boundary;
+  logic [CLIENTS-1:0]                       read_boundary;
+  logic [CLIENTS-1:0]                       known_end;
+  logic [CLIENTS-1:0]                       known_value;
+  logic [CLIENTS-1:0][3:0]                  pending_two;
+  logic [CLIENTS-1:0]                       known_next;
+  logic [CLIENTS-1:0]                       value_next;
 
   // per-client view
   logic [WALK_WIDTH-1:0][CLIENTS-1:0]       hit;
@@ -220,7 +227,8 @@ module fetx_placement
       ahead = {1'b0, distance[c]} + {1'b0, fill_avail[c]};
       outstanding[c] = decided_one[c] || decided_two[c] || decided_three[c];
       ended[c] = read_seen[c] ? read_seen_end[c] : last_end[c];
-      boundary[c] = !outstanding[c] && ended[c];
+      read_boundary[c] = !outstanding[c] && ended[c];
+      boundary[c] = read_boundary[c] || (known_end[c] && known_value[c]);
       reach[c] = ahead > 5'd8 ? 4'd8 : ahead[3:0];
       waiting[c] = boundary[c] && !region_tail_end[c] && region_fill[c*FILL_BITS+4 +: FILL_BITS-4] == '0 && ahead < 5'd16;
       refill_count[c] = reach[c] - distance[c];
@@ -410,6 +418,36 @@ module fetx_placement
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (reset)
+        pending_two[c] <= '0;
+      else
+        pending_two[c] <= pending_count[c];
+    end
+  end
+
+  // the end flag of a client's last decided block, once its queue entry has
+  // landed, so that a client whose last frame is still in flight is known to
+  // stand at a frame boundary
+  always_comb begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      logic [2:0] count;
+      logic [2:0] last_lane;
+      logic [4:0] landed;
+      count = low_next[c] - decided_low[c];
+      last_lane = low_next[c] - 3'd1;
+      landed = {1'b0, distance[c]} - {1'b0, pending_count[c]} - {1'b0, pending_two[c]};
+      if (decides[c]) begin
+        known_next[c] = !landed[4] && {2'b0, count} <= landed;
+        value_next[c] = queue_end[c][last_lane];
+      end else begin
+        known_next[c] = known_end[c];
+        value_next[c] = known_value[c];
+      end
+    end
+  end
+
   // next state of each client: every outcome is formed first, and the
   // reservation and the hold pick one at the end
   always_comb begin
@@ -458,6 +496,8 @@ module fetx_placement
         decided_two[c] <= 1'b0;
         decided_three[c] <= 1'b0;
         last_end[c] <= 1'b1;
+        known_end[c] <= 1'b1;
+        known_value[c] <= 1'b1;
       end else if (flushed[c]) begin
         distance[c] <= '0;
         decided_low[c] <= decided_low[c] + distance[c][2:0];
@@ -465,6 +505,8 @@ module fetx_placement
         decided_two[c] <= decided_one[c];
         decided_three[c] <= decided_two[c];
         last_end[c] <= 1'b1;
+        known_end[c] <= 1'b1;
+        known_value[c] <= 1'b1;
       end else begin
         distance[c] <= distance_next[c];
         decided_low[c] <= low_next[c];
@@ -472,6 +514,8 @@ module fetx_placement
         decided_two[c] <= decided_one[c];
         decided_three[c] <= decided_two[c];
         last_end[c] <= ended[c];
+        known_end[c] <= known_next[c];
+        known_value[c] <= value_next[c];
       end
     end
   end

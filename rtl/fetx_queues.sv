@@ -15,6 +15,7 @@ module fetx_queues
   input  logic [WALK_WIDTH-1:0][RA_DEPTH-1:0]  end_lane,
   input  logic [WALK_WIDTH-1:0]                read_load,
   output logic [WALK_WIDTH-1:0]                read_end,
+  output logic [CLIENTS-1:0][RA_DEPTH-1:0]     queue_end,
   output logic [WALK_WIDTH-1:0][BLOCK_BITS-1:0] read_data
 );
 
@@ -47,6 +48,12 @@ module fetx_queues
         if (write_valid && write_client[c] && write_lane[l])
           entry[c][l] <= arriving[l];
       end
+    end
+  end
+
+  for (genvar c = 0; c < CLIENTS; c++) begin : g_end
+    for (genvar l = 0; l < RA_DEPTH; l++) begin : g_lane
+      assign queue_end[c][l] = entry[c][l][BLOCK_BITS];
     end
   end
 

@@ -189,6 +189,7 @@ module fetx_read_path
     .end_lane            (end_lane),
     .read_load           (read_load),
     .read_end            (read_end),
+    .queue_end           (queue_end),
     .overhead_valid      (overhead_valid),
     .overhead_instance   (overhead_instance),
     .overhead_block      (overhead_block),
@@ -236,6 +237,8 @@ module fetx_read_path
     .write_lane          (write_lane)
   );
 
+  logic [CLIENTS-1:0][RA_DEPTH-1:0] queue_end;
+
   fetx_queues u_queues (
     .clk           (clk),
     .ref_clk       (ref_clk),
@@ -249,6 +252,7 @@ module fetx_read_path
     .end_lane      (end_lane),
     .read_load     (read_load),
     .read_end      (read_end),
+    .queue_end     (queue_end),
     .read_data     (read_data)
   );
 

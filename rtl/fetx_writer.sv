@@ -154,7 +154,7 @@ module fetx_writer
   always_comb begin
     word_end = 1'b0;
     for (int i = 0; i < WORD_BLOCKS; i++) begin
-      if (survivor[i])
+      if (deleting ? survivor[i] : word_count > 4'(i))
         word_end = block[i][BLOCK_BITS-1] && block[i][7:0] != START_PAYLOAD[7:0];
     end
   end
