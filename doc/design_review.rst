@@ -9,7 +9,7 @@ step named. Rows DR-1 to DR-12 come from the first review, C1 to C5 from the
 second.
 
 The result column gives the outcome of the last bench run (``CLIENTS`` = 8,
-seed 1) and of the model tests. Every bench run passes except ``+test=load80``,
+seed 1) and of the model tests. Every bench run passes,
 and every model test passes. The flow steps have not been signed off.
 
 .. list-table::
@@ -42,12 +42,12 @@ and every model test passes. The flow steps have not been signed off.
        only mid-frame, and that client gets the top refill priority. A client
        at a frame boundary starts its next frame only once the frame's end or
        16 blocks are written, and background refills serve waiting clients
-       last. Open: at 80% load the lanes still run empty, because one refill
-       per cycle cannot keep up while the regions hold only a few blocks.
+       last. The frame boundary is also known for a client with decisions in
+       flight, from the end flags kept in its queue. The review's case of 32
+       clients cannot be built at 8 clients; the runs use 8 clients of 10
+       slots.
      - ``+test=load50``, ``+test=load80``
-     - ``load50`` passes with 41,760 mid-frame E blocks in 4,219 frames, since
-       the frame-start wait applies only when no decision of the client is
-       outstanding; ``load80`` fails
+     - pass (``load50`` sends 18 mid-frame E blocks in 4,219 frames)
    * - DR-3
      - Region accounting ignored blocks in flight. About 72 blocks are past
        the MAC when pause rises, so 48-block regions at 40 clients overflow by

@@ -525,8 +525,7 @@ Open items
    * - regions under the pause rule
      - at most 16 regions of 128 blocks. Forty clients of 48 blocks cannot
        carry traffic from a MAC that obeys ``mac_pause``
-   * - throughput at partial load
-     - ``+test=load`` fails in its 80% phase (eight clients of ten slots,
-       64- and 65-byte frames). The lanes run empty, because one refill per
-       cycle cannot keep up while the regions hold only a few blocks (DR-2 in
-       the design review)
+   * - partial load with many clients
+     - ``+test=load50`` and ``+test=load80`` pass with eight clients of ten
+       slots. The review's case of 32 clients of two or three slots (DR-2) is
+       not run, since the design has eight client contexts

@@ -386,10 +386,18 @@ Whether a client is at a frame boundary is judged in two ways. For a block that
 is not yet written, the client is at a boundary when the last block written to
 its region was a T, I or E block (the writer keeps this bit per client, and the
 decided pointer has then reached the tail). For a written block that is not
-covered, the client is at a boundary when no block of it is decided and not yet
-read out, and the last block of it read out of the queue was a T, I or E block.
-Judging unwritten blocks by the read-out alone would send E blocks between
-frames to any client whose slots are closer than three cycles.
+covered, the client is at a boundary when its last decided block is known to
+be a T, I or E block. That is known from the end flag that each queue entry
+keeps beside its block, once the entry of the last decided block has landed
+(its refill was selected three or more cycles before), or, with no block of
+the client decided and not yet read out, from the last block read out of the
+queue. A last decided block whose refill is still in flight counts as
+mid-frame. Judging unwritten blocks by the read-out alone would send E blocks
+between frames to any client whose slots are closer than three cycles, and
+judging written ones by the read-out alone would let a client with decisions
+in flight start a frame before the frame-start wait applies. The writer's
+last-block bit follows the last block kept, so a gap block that is not deleted
+sets it.
 
 An unassigned slot carries an E block and counts no underrun. A calendar entry
 whose client number is ``CLIENTS`` or above is treated as unassigned.

@@ -38,7 +38,7 @@ Two changes (commit fdf3fb8) reduced the holds:
      - 50% phase passes; 80% phase still fails with lane underruns
 
 The bench now runs the two phases apart (``load50`` and ``load80``).
-``load80`` is listed in signoff/pending. The 32-client end-of-run fault (last
+``load80`` was then listed in signoff/pending. The 32-client end-of-run fault (last
 frames held back) was not diagnosed further, because the design is built at
 8 clients. The change also cost the 32-client workload about 0.8 Gb/s
 (399.19 against 399.97); at 8 clients the workload gives 399.978.
@@ -74,5 +74,31 @@ also applies to clients with decisions in flight.
        (waiting, with the writer's last-block bit clear) and ``BLOCKS_OUT[3]``
        is one short
 
-The end-of-run fault was not diagnosed in this session, so the trial is not
-in the RTL. It is the next step for ``load80``.
+The end-of-run fault is diagnosed below.
+
+Cause of the end-of-run fault and the fix
+-----------------------------------------
+
+A trace of client 3 at the end of the workload showed its region empty, one
+block in its queue (a gap I block) and the client waiting to start a frame,
+because the writer's last-block bit was clear although the last block written
+was that gap block. The bit was taken from the last block surviving deletion,
+and a deletable gap block counts as not surviving even when deletion is off.
+With the bit taken from the last block kept, the end-flag change went in
+(commit 04d6172); all twelve runs pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - ``load50``
+     - pass, 41,760 mid-frame E blocks
+     - pass, 18 mid-frame E blocks
+   * - ``load80``
+     - fail, lanes empty at 9,679 ns
+     - pass, no underrun
+   * - ``workload``
+     - pass, 399.978 Gb/s
+     - pass, 399.737 Gb/s

@@ -54,3 +54,12 @@ the XOR cell (13 ps at the slow corner), which comes from keeping register
 polarity with flops that only have QN. Whether the toggle registers of the
 forwarded clock carry the same inverter was not checked; a difference counts
 against the 10 ps clock-to-output budget of the pin window.
+
+Run place-8c (commit 04d6172) placed the RTL with the read path's queue end
+flags: 117,860 synthesized cells, 129,397 standard cells placed plus 6,969
+taps and end caps, core 234.360 x 195.210 um. ``core_clk`` misses by 7.2 ps
+on two endpoints (TNS -11.4 ps), within the 37 ps allowed at placement.
+The two failing paths are ``u_encoder.word_client`` to
+``u_writer.bank_wr_row`` (-7.2 ps) and ``u_placement.distance`` to the new
+``u_placement.known_end`` (-4.2 ps); both are left for repair after the
+clock tree.
