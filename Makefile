@@ -17,7 +17,7 @@ export BUILD_DIR := $(BUILD)
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: all synth units units-run floorplan place picture check-floorplan early model-test bench ci clean FORCE
+.PHONY: all synth units units-run floorplan place picture check-floorplan early model-test bench doc-picture ci clean FORCE
 
 all: place picture check-floorplan
 
@@ -62,6 +62,10 @@ $(BUILD)/place/fetx.odb: $(HASH_DIR)/place.sha
 $(BUILD)/place/fetx.png: $(BUILD)/place/fetx.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash scripts/picture.tcl > $(BUILD)/place/picture.log 2>&1
 
+# the README's picture, made from the placed layout's picture
+doc-picture: $(BUILD)/place/fetx.png
+	convert $< -resize 480x480 -strip PNG8:doc/images/fetx_placed.png
+
 check-floorplan: $(BUILD)/place/fetx.odb
 	CHECK_DEF=$(BUILD)/place/fetx.def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
@@ -72,9 +76,9 @@ early: $(BUILD)/place/fetx.odb
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests
 
-# the bench as sign-off runs it, with its own output folder
+# the bench, its coverage and its mutants as sign-off runs them
 bench:
-	signoff run signoff/fetx.toml --only lock,design,bench --out $(BUILD)/signoff-bench -j $(NUM_THREADS)
+	signoff run signoff/fetx.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench -j $(NUM_THREADS)
 
 ci: model-test bench xcheck
 	$(MAKE) place check-floorplan early
