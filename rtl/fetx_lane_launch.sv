@@ -92,9 +92,10 @@ module fetx_lane_launch
     .y ({lane_valid, lane_data})
   );
 
+  // the falling toggle makes the forwarded rising edge, so it takes the a input that the data bits use
   fetx_launch_xor u_clock_xor (
-    .a (rise_toggle),
-    .b (fall_toggle),
+    .a (fall_toggle),
+    .b (rise_toggle),
     .y (lane_clk)
   );
 
