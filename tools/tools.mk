@@ -5,4 +5,5 @@ PNR_TOOL = laypnr
 SYNTH = $(SYNTH_TOOL) --run-record $(SYNTH_DIR)/record.json tools/synth.tcl
 
 # place and route; each stage script reads BUILD_DIR and NUM_THREADS
+export FLOW_HOOKS := tools/hooks
 PNR = $(PNR_TOOL) -exit -no_splash -threads $(NUM_THREADS)
