@@ -17,13 +17,18 @@ export BUILD_DIR := $(BUILD)
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: all synth units units-run floorplan place picture check-floorplan early model-test bench doc-picture ci clean FORCE
+.PHONY: all synth units units-run floorplan place cts groute route final gds picture check-floorplan early model-test bench doc-picture ci clean FORCE
 
 all: place picture check-floorplan
 
 synth: $(SYNTH_DIR)/fetx.v
 floorplan: $(BUILD)/floorplan/fetx.odb
 place: $(BUILD)/place/fetx.odb
+cts: $(BUILD)/cts/fetx.odb
+groute: $(BUILD)/groute/fetx.odb
+route: $(BUILD)/route/fetx.odb
+final: $(BUILD)/final/fetx.odb
+gds: $(BUILD)/final/fetx.gds
 picture: $(BUILD)/place/fetx.png
 
 # each stage reruns when the content of its inputs changes, not their dates
@@ -37,6 +42,10 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FILES)
 $(HASH_DIR)/synth.sha: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES)
 $(HASH_DIR)/floorplan.sha: $(SYNTH_DIR)/fetx.v $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 $(HASH_DIR)/place.sha: $(BUILD)/floorplan/fetx.odb $(FLOW_COMMON) flow/place.tcl flow/scan.tcl
+$(HASH_DIR)/cts.sha: $(BUILD)/place/fetx.odb $(FLOW_COMMON) flow/cts.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+$(HASH_DIR)/groute.sha: $(BUILD)/cts/fetx.odb $(FLOW_COMMON) flow/groute.tcl
+$(HASH_DIR)/route.sha: $(BUILD)/groute/fetx.odb $(FLOW_COMMON) flow/route.tcl
+$(HASH_DIR)/final.sha: $(BUILD)/route/fetx.odb $(FLOW_COMMON) flow/final.tcl
 
 $(SYNTH_DIR)/fetx.v: $(HASH_DIR)/synth.sha
 	@mkdir -p $(@D)
@@ -58,6 +67,37 @@ $(BUILD)/floorplan/fetx.odb: $(HASH_DIR)/floorplan.sha
 $(BUILD)/place/fetx.odb: $(HASH_DIR)/place.sha
 	@mkdir -p $(@D)
 	$(PNR) -log $(@D)/place.log flow/place.tcl
+
+$(BUILD)/cts/fetx.odb: $(HASH_DIR)/cts.sha
+	@mkdir -p $(@D)
+	$(PNR) -log $(@D)/cts.log flow/cts.tcl
+
+$(BUILD)/groute/fetx.odb: $(HASH_DIR)/groute.sha
+	@mkdir -p $(@D)
+	$(PNR) -log $(@D)/groute.log flow/groute.tcl
+
+$(BUILD)/route/fetx.odb: $(HASH_DIR)/route.sha
+	@mkdir -p $(@D)
+	$(PNR) -log $(@D)/route.log flow/route.tcl
+
+$(BUILD)/final/fetx.odb: $(HASH_DIR)/final.sha
+	@mkdir -p $(@D)
+	$(PNR) -log $(@D)/final.log flow/final.tcl
+
+# the layout merged with the cells' own layouts by KLayout; the macros have no layout of their own
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/final/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(KLAYOUT_LEFS) --reference-dir $(BUILD)/final
+
+$(BUILD)/final/fetx.gds: $(BUILD)/final/fetx.odb $(BUILD)/final/klayout.lyt
+	GDS_ALLOW_EMPTY="fakeregfile.*" klayout -zz -rd design_name=fetx -rd in_def=$(BUILD)/final/fetx.def -rd in_files="$(CELL_GDS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/final/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/final/gds.log 2>&1
 
 $(BUILD)/place/fetx.png: $(BUILD)/place/fetx.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash scripts/picture.tcl > $(BUILD)/place/picture.log 2>&1

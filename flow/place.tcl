@@ -4,17 +4,84 @@ source $flow_dir/scan.tcl
 read_stage floorplan
 set_parasitics
 
+# the launch xors are kept as written, so the keep is lifted while their ports get buffers
+set block [ord::get_db_block]
+set launch_xors {}
+foreach inst [$block getInsts] {
+  if {[string match XOR2x2* [[$inst getMaster] getName]] && [string match *.u_launch.* [$inst getName]]} {
+    lappend launch_xors $inst
+    $inst setDoNotTouch 0
+  }
+}
+
+# test_mode and scan_en are held by case analysis, so they are freed for a port buffer and a buffer tree
+unset_case_analysis [get_ports {test_mode scan_en}]
+buffer_ports -inputs -outputs
+
+# each lane pin is driven by register, inverter, xor and port buffer. data and forwarded clock get the same
+# cells, join the lane fence and are kept from repair, which would otherwise size or pad them apart
+set launch_masters {SDFH SDFHx2_ASAP7_75t_L SDFL SDFLx2_ASAP7_75t_L INV INVx2_ASAP7_75t_L XOR XOR2x2_ASAP7_75t_R BUF BUFx4_ASAP7_75t_L}
+set launch_nets {}
+set launch_insts {}
+foreach lane {0 1 2 3} {
+  set group [$block findGroup lane${lane}_launch]
+  set launch_cells {}
+  foreach port [$block getBTerms] {
+    if {![string match lane${lane}_* [$port getName]]} {
+      continue
+    }
+    set nets [list [$port getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      set driver {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [string match TIE* [[$driver getMaster] getName]]} {
+        continue
+      }
+      lappend launch_nets $net
+      lappend launch_cells $driver
+      if {[regexp {^SDF[HL]} [[$driver getMaster] getName]]} {
+        continue
+      }
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  foreach inst [lsort -unique $launch_cells] {
+    regexp {^([A-Z]+)} [[$inst getMaster] getName] -> kind
+    $inst swapMaster [[ord::get_db] findMaster [dict get $launch_masters [string range $kind 0 3]]]
+    lappend launch_insts $inst
+    if {[$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+    }
+  }
+  puts "place: lane $lane launch cells [llength [lsort -unique $launch_cells]]"
+}
+
 # a first placement orders the chains by location
 global_placement -density $place_density
 stitch_scan_chains
 
+# the launch cells are kept once the chains pass through them
+foreach inst $launch_insts {
+  $inst setDoNotTouch 1
+}
+foreach net [lsort -unique $launch_nets] {
+  $net setDoNotTouch 1
+}
+
 global_placement -timing_driven -skip_initial_place -density $place_density
 estimate_parasitics -placement
 
-# scan_en is held by case analysis, so it is freed for repair to give it a buffer tree
-unset_case_analysis [get_ports scan_en]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 detailed_placement
 optimize_mirroring
@@ -23,45 +90,4 @@ estimate_parasitics -placement
 
 write_stage place
 
-# reports
-set report [open $build_dir/place/timing.txt w]
-puts $report [format "%-12s %10s %12s %9s" clock wns_ps tns_ps failing]
-foreach clock [all_clocks] {
-  set groups [find_timing_paths -path_delay max -to $clock]
-  if {![llength $groups]} {
-    continue
-  }
-  set worst [tcl::mathfunc::min {*}[lmap path $groups { get_property $path slack }]]
-  set failing [find_timing_paths -path_delay max -to $clock -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
-  set total 0.0
-  foreach path $failing {
-    set total [expr {$total + [get_property $path slack]}]
-  }
-  puts $report [format "%-12s %10.1f %12.1f %9d" [get_name $clock] $worst $total [llength $failing]]
-}
-close $report
-report_checks -path_delay max -group_path_count 5 > $build_dir/place/paths.txt
-
-# cells and threshold voltages
-set block [ord::get_db_block]
-set counts {standard 0 macro 0 physical 0 L 0 R 0 SL 0}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    dict incr counts macro
-  } elseif {[string match TAPCELL* [$master getName]]} {
-    dict incr counts physical
-  } else {
-    dict incr counts standard
-    regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavour
-    dict incr counts $flavour
-  }
-}
-set report [open $build_dir/place/cells.txt w]
-dict for {kind count} $counts {
-  puts $report [format "%-9s %7d" $kind $count]
-}
-puts $report [format "slvt share %.1f%%" [expr {100.0 * [dict get $counts SL] / [dict get $counts standard]}]]
-close $report
-report_design_area > $build_dir/place/area.txt
-report_design_area
+write_reports place

@@ -34,13 +34,31 @@ set strap_m7_width 0.544
 set mesh_width 1.6
 set mesh_pitch 20.0
 
-# routing
-set signal_layers M2-M7
-set clock_layers M4-M7
-
 # scan
 set scan_chains 16
 set scan_end_exclude {_sync\.capture}
 
 # placement
 set place_density 0.70
+
+# clock trees
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set cts_setup_margin 20
+set setup_margin 5
+set hold_margin 5
+set forward_clock_tap_levels 2
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set route_adjustment 0.25
+set route_adjustment_m2 0.45
+set route_adjustment_upper 0.10
+set route_end_iterations 64
+
+# finishing
+set fill_cells {DECAP* FILLER*}

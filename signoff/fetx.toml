@@ -25,6 +25,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
+[[timing.offset]]
+name = ["g_lane*.u_launch.fall_toggle*"]
+reason = "the falling toggle of each lane makes the forwarded clock's rising edge, through a falling-edge flop on the falling edge of the lane tree, about 60 ps slower at the slow corner than the data registers' rising-edge path; it is clocked two buffer levels up its lane tree so that data and forwarded clock leave the pins together"
+
 [power]
 workload = "test=workload"
 

@@ -1,0 +1,32 @@
+set corners {slow fast}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+
+read_stage cts
+set_parasitics
+set_wire_rc -clock -layer $clock_wire_layer
+
+# M2 carries the cells' pin access, so it gives up more of its tracks. M6 alone crosses the macro
+# field horizontally, so the upper layers give up fewer
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set_global_routing_layer_adjustment M2 $route_adjustment_m2
+set_global_routing_layer_adjustment M6-M7 $route_adjustment_upper
+file mkdir $build_dir/groute
+global_route -congestion_report_file $build_dir/groute/congestion.rpt -verbose
+
+# repair on routed wires, and route what the repair changed
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# hold buffers take setup slack on a few paths, which a second setup pass wins back
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -global_routing
+
+write_stage groute
+write_guides $build_dir/groute/fetx.guide
+write_reports groute

@@ -1,0 +1,13 @@
+set corners {slow fast}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+
+read_stage groute
+set_parasitics
+read_guides $build_dir/groute/fetx.guide
+file mkdir $build_dir/route
+
+detailed_route -output_drc $build_dir/route/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  -droute_end_iter $route_end_iterations -verbose 1
+
+write_stage route
