@@ -102,9 +102,13 @@ $(BUILD)/final/fetx.gds: $(BUILD)/final/fetx.odb $(BUILD)/final/klayout.lyt
 $(BUILD)/place/fetx.png: $(BUILD)/place/fetx.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash scripts/picture.tcl > $(BUILD)/place/picture.log 2>&1
 
-# the README's picture, made from the placed layout's picture
-doc-picture: $(BUILD)/place/fetx.png
-	convert $< -resize 480x480 -strip PNG8:doc/images/fetx_placed.png
+$(BUILD)/final/fetx.png: $(BUILD)/final/fetx.odb scripts/picture.tcl
+	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash scripts/picture.tcl > $(BUILD)/final/picture.log 2>&1
+
+# the README's pictures, made from the placed and the routed layouts' pictures
+doc-picture: $(BUILD)/place/fetx.png $(BUILD)/final/fetx.png
+	convert $(BUILD)/place/fetx.png -resize 480x480 -strip PNG8:doc/images/fetx_placed.png
+	convert $(BUILD)/final/fetx.png -resize 480x480 -strip PNG8:doc/images/fetx_routed.png
 
 check-floorplan: $(BUILD)/place/fetx.odb
 	CHECK_DEF=$(BUILD)/place/fetx.def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl

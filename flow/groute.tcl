@@ -11,6 +11,30 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set_global_routing_layer_adjustment M2 $route_adjustment_m2
 set_global_routing_layer_adjustment M6-M7 $route_adjustment_upper
+# through wires of the crossbar climb to M6 to cross the macros, and where they climb beside a pin edge they
+# crowd the pins' own vias, so the strip along each pin edge gives up more of M5 and M6
+set pin_edge_strip 2.16
+set pin_edge_adjustment 0.60
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set y0 [ord::dbu_to_microns [$box yMin]]
+  set y1 [ord::dbu_to_microns [$box yMax]]
+  if {[$inst getOrient] eq "MY"} {
+    set x0 [ord::dbu_to_microns [$box xMax]]
+    set x1 [expr {$x0 + $pin_edge_strip}]
+  } else {
+    set x1 [ord::dbu_to_microns [$box xMin]]
+    set x0 [expr {$x1 - $pin_edge_strip}]
+  }
+  foreach layer {M5 M6} {
+    set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment $pin_edge_adjustment
+  }
+}
+
 file mkdir $build_dir/groute
 global_route -congestion_report_file $build_dir/groute/congestion.rpt -verbose
 

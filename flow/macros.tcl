@@ -23,7 +23,6 @@ set column_x [list $field_x0 \
   [expr {$field_x0 + $macro_width + $macro_channel}] \
   [expr {$field_x0 + 2 * $macro_width + $macro_channel + $macro_back_gap}] \
   [expr {$field_x0 + 3 * $macro_width + 2 * $macro_channel + $macro_back_gap}]]
-set column_orient {MY R0 MY R0}
 puts [format "macros: field from x %.3f to %.3f um" $field_x0 [expr {$field_x0 + $field_width}]]
 
 # a bank fills one column half, its two macros stacked
@@ -33,6 +32,6 @@ foreach macro $macros {
   set row [expr {2 * ($bank % 2) + $index}]
   place_macro -macro_name [$inst getName] \
     -location [list [lindex $column_x $column] [expr {$core_y0 + $row * $macro_height}]] \
-    -orientation [lindex $column_orient $column]
+    -orientation [lindex $macro_orientations $column]
   $inst setPlacementStatus FIRM
 }

@@ -12,17 +12,28 @@ proc bus {name} {
   return [lmap bit [lsort -integer -index 1 $bits] { lindex $bit 0 }]
 }
 
-# pins spread evenly over a stretch of one edge, on the tracks of the pin layer
+# pins spread evenly over a stretch of one edge, on the routing tracks of the pin layer
 proc place_row {pins edge layer from to} {
   global die_width die_height pin_length
   set tech_layer [[ord::get_db_tech] findLayer $layer]
-  set pitch [ord::dbu_to_microns [$tech_layer getPitch]]
-  set offset [ord::dbu_to_microns [$tech_layer getOffset]]
   set width [ord::dbu_to_microns [$tech_layer getWidth]]
-  set step [expr {max(1, int(($to - $from) / $pitch / [llength $pins]))}]
-  set track [expr {int(ceil(($from - $offset) / $pitch)) + $step / 2}]
+  set grid [[ord::get_db_block] findTrackGrid $tech_layer]
+  if {$edge in {west east}} {
+    set coordinates [$grid getGridY]
+  } else {
+    set coordinates [$grid getGridX]
+  }
+  set tracks {}
+  foreach coordinate $coordinates {
+    set along [ord::dbu_to_microns $coordinate]
+    if {$along >= $from && $along <= $to} {
+      lappend tracks $along
+    }
+  }
+  set step [expr {max(1, [llength $tracks] / [llength $pins])}]
+  set index [expr {$step / 2}]
   foreach pin $pins {
-    set along [expr {$offset + $track * $pitch}]
+    set along [lindex $tracks $index]
     switch $edge {
       west {
         set location [list [expr {$pin_length / 2}] $along]
@@ -43,7 +54,7 @@ proc place_row {pins edge layer from to} {
       set size [list $width $pin_length]
     }
     place_pin -pin_name $pin -layer $layer -location $location -pin_size $size
-    incr track $step
+    incr index $step
   }
 }
 

@@ -10,6 +10,7 @@ set row_height 0.27
 set macro_channel 16.2
 set macro_back_gap 2.16
 set macro_halo 1.08
+set macro_orientations {MY R0 MY R0}
 set east_share 0.80
 
 # pins
@@ -60,5 +61,5 @@ set route_adjustment_m2 0.45
 set route_adjustment_upper 0.10
 set route_end_iterations 64
 
-# finishing
+# fill
 set fill_cells {DECAP* FILLER*}

@@ -20,10 +20,11 @@ set lib_dir $platform_dir/lib/NLDM
 foreach corner $corners {
   set process [dict get {slow SS fast FF} $corner]
   foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib.gz]
+    # the kit's own releases, named in full because a later FF release of the RVT cells sits beside them
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_${release}.lib.gz
     }
-    read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_*.lib]
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
   }
   # the macro has a typical view only, which the constraints derate
   read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
