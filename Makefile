@@ -17,6 +17,10 @@ export BUILD_DIR := $(BUILD)
 include tools/tools.mk
 include tools/sim.mk
 
+# the project's own checks of the routed design
+SCAN_NETLIST ?= $(BUILD)/final/fetx.v
+include scripts/scan.mk
+
 .PHONY: all synth units units-run floorplan place cts groute route final gds picture check-floorplan early model-test bench doc-picture ci clean FORCE
 
 all: place picture check-floorplan
@@ -42,9 +46,9 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FILES)
 $(HASH_DIR)/synth.sha: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES)
 $(HASH_DIR)/floorplan.sha: $(SYNTH_DIR)/fetx.v $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 $(HASH_DIR)/place.sha: $(BUILD)/floorplan/fetx.odb $(FLOW_COMMON) flow/place.tcl flow/scan.tcl
-$(HASH_DIR)/cts.sha: $(BUILD)/place/fetx.odb $(FLOW_COMMON) flow/cts.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+$(HASH_DIR)/cts.sha: $(BUILD)/place/fetx.odb $(FLOW_COMMON) flow/cts.tcl $(wildcard $(FLOW_HOOKS)/cts_*.tcl)
 $(HASH_DIR)/groute.sha: $(BUILD)/cts/fetx.odb $(FLOW_COMMON) flow/groute.tcl
-$(HASH_DIR)/route.sha: $(BUILD)/groute/fetx.odb $(FLOW_COMMON) flow/route.tcl
+$(HASH_DIR)/route.sha: $(BUILD)/groute/fetx.odb $(FLOW_COMMON) flow/route.tcl $(wildcard $(FLOW_HOOKS)/route_*.tcl)
 $(HASH_DIR)/final.sha: $(BUILD)/route/fetx.odb $(FLOW_COMMON) flow/final.tcl
 
 $(SYNTH_DIR)/fetx.v: $(HASH_DIR)/synth.sha
