@@ -20,6 +20,8 @@ include tools/sim.mk
 # the project's own checks of the routed design
 SCAN_NETLIST ?= $(BUILD)/final/fetx.v
 include scripts/scan.mk
+TARGETS_BUILD ?= $(BUILD)/targets
+include scripts/targets.mk
 
 .PHONY: all synth units units-run floorplan place cts groute route final gds picture check-floorplan early model-test bench doc-picture ci clean FORCE
 
