@@ -27,6 +27,11 @@ foreach lane {0 1 2 3} {
   # forwarded clock, the lane clock inverted by the toggle registers and their xor
   create_generated_clock -name lane${lane}_fwd -source $lane_gate -master_clock lane${lane}_tx -divide_by 1 -invert [get_ports lane${lane}_clk]
 }
+# the rising toggle's change makes the forwarded clock's falling edge, which no check uses. the xor is
+# non-unate, so the timer would also take that change for a rising edge, a second and false clock path to the pins
+foreach lane {0 1 2 3} {
+  set_disable_timing -from B -to Y [get_cells g_lane?$lane?.u_launch.u_clock_xor.g_bit?0?.u_cell]
+}
 set_clock_uncertainty -setup 30 [get_clocks lane*_tx]
 set_clock_uncertainty -hold 8 [get_clocks lane*_tx]
 

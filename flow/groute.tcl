@@ -12,9 +12,9 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set_global_routing_layer_adjustment M2 $route_adjustment_m2
 set_global_routing_layer_adjustment M6-M7 $route_adjustment_upper
 # through wires of the crossbar climb to M6 to cross the macros, and where they climb beside a pin edge they
-# crowd the pins' own vias, so the strip along each pin edge gives up more of M5 and M6
-set pin_edge_strip 2.16
-set pin_edge_adjustment 0.60
+# crowd the pins' own vias, so a strip along each pin edge gives up most of M5 and M6
+set pin_edge_strip 3.24
+set pin_edge_adjustment 0.85
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -41,6 +41,7 @@ global_route -congestion_report_file $build_dir/groute/congestion.rpt -verbose
 # repair on routed wires, and route what the repair changed
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

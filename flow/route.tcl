@@ -14,5 +14,7 @@ check_placement -verbose
 file mkdir $build_dir/route
 detailed_route -output_drc $build_dir/route/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
   -droute_end_iter $route_end_iterations -verbose 1
+set route_finish_rounds 3
+tool_hook route_finish
 
 write_stage route

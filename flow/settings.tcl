@@ -51,7 +51,6 @@ set clock_cluster_diameter 40
 set cts_setup_margin 20
 set setup_margin 5
 set hold_margin 5
-set forward_clock_tap_levels 2
 
 # routing
 set signal_layers M2-M7

@@ -30,10 +30,6 @@ what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hburst[*]", "ahb_hprot[*]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[2*]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "the slave decodes a transfer from htrans[1] alone (IDLE and BUSY both carry none), takes every beat of a burst as a single transfer with its own address, has no protection checks, and no register holds a writable bit above bit 17"
 
-[[timing.offset]]
-name = ["g_lane*.u_launch.fall_toggle*"]
-reason = "the falling toggle of each lane makes the forwarded clock's rising edge, through a falling-edge flop on the falling edge of the lane tree, about 60 ps slower at the slow corner than the data registers' rising-edge path; it is clocked two buffer levels up its lane tree so that data and forwarded clock leave the pins together"
-
 [power]
 workload = "test=workload"
 
