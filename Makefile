@@ -23,7 +23,7 @@ include scripts/scan.mk
 TARGETS_BUILD ?= $(BUILD)/targets
 include scripts/targets.mk
 
-.PHONY: all synth units units-run floorplan place cts groute route final gds picture check-floorplan early model-test bench doc-picture ci clean FORCE
+.PHONY: all synth units units-run floorplan place cts groute route final gds route-check route-check-selftest picture check-floorplan early model-test bench doc-picture ci clean FORCE
 
 all: place picture check-floorplan
 
@@ -48,8 +48,8 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FILES)
 $(HASH_DIR)/synth.sha: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES)
 $(HASH_DIR)/floorplan.sha: $(SYNTH_DIR)/fetx.v $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 $(HASH_DIR)/place.sha: $(BUILD)/floorplan/fetx.odb $(FLOW_COMMON) flow/place.tcl flow/scan.tcl
-$(HASH_DIR)/cts.sha: $(BUILD)/place/fetx.odb $(FLOW_COMMON) flow/cts.tcl $(wildcard $(FLOW_HOOKS)/cts_*.tcl)
-$(HASH_DIR)/groute.sha: $(BUILD)/cts/fetx.odb $(FLOW_COMMON) flow/groute.tcl
+$(HASH_DIR)/cts.sha: $(BUILD)/place/fetx.odb $(FLOW_COMMON) flow/cts.tcl $(wildcard $(FLOW_HOOKS)/cts_*.tcl $(FLOW_HOOKS)/repair_*.tcl)
+$(HASH_DIR)/groute.sha: $(BUILD)/cts/fetx.odb $(FLOW_COMMON) flow/groute.tcl $(wildcard $(FLOW_HOOKS)/repair_*.tcl)
 $(HASH_DIR)/route.sha: $(BUILD)/groute/fetx.odb $(FLOW_COMMON) flow/route.tcl $(wildcard $(FLOW_HOOKS)/route_*.tcl)
 $(HASH_DIR)/final.sha: $(BUILD)/route/fetx.odb $(FLOW_COMMON) flow/final.tcl
 
@@ -122,6 +122,17 @@ check-floorplan: $(BUILD)/place/fetx.odb
 early: $(BUILD)/place/fetx.odb
 	signoff run signoff/fetx.toml --early $(BUILD)/place/fetx.def -j $(NUM_THREADS)
 
+# router markers and negative slack of the routed design, unless signoff/pending lists them
+route-check: $(BUILD)/final/fetx.odb
+	scripts/check_route.sh $(BUILD)/route/drc.rpt $(BUILD)/final/timing.txt signoff/pending
+
+route-check-selftest:
+	@mkdir -p $(BUILD)/selftest
+	@: > $(BUILD)/selftest/pending
+	@if scripts/check_route.sh tests/cases/route_markers.rpt tests/cases/route_slack_negative.txt $(BUILD)/selftest/pending; then \
+	  echo "FAIL route check selftest: a marker and negative slack passed"; exit 1; \
+	else echo "PASS route check selftest: a marker and negative slack fail"; fi
+
 # reference model against the cases derived from the specification
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests
@@ -131,7 +142,7 @@ bench:
 	signoff run signoff/fetx.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench -j $(NUM_THREADS)
 
 ci: model-test bench xcheck
-	$(MAKE) place check-floorplan early
+	$(MAKE) final gds check-floorplan early route-check-selftest route-check scan-shift
 
 clean:
 	rm -rf $(BUILD)

@@ -5,6 +5,7 @@ tool_hook cts_options
 
 read_stage place
 set_parasitics
+tool_hook repair_options
 
 # clock wires are routed on M5 and above, with a third of the resistance of the default estimate
 set_wire_rc -clock -layer $clock_wire_layer

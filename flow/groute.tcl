@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_stage cts
 set_parasitics
+tool_hook repair_options
 set_wire_rc -clock -layer $clock_wire_layer
 
 # M2 carries the cells' pin access, so it gives up more of its tracks. M6 alone crosses the macro

@@ -165,7 +165,8 @@ dict for {lane setting} $lanes {
 }
 
 # the forwarded clock is the xor of two toggle registers, and the timer lets either one make its
-# rising edge, so the rising-edge toggle, which only makes the falling edge, is cut off for the raw margins
+# rising edge, so the rising-edge toggle, which only makes the falling edge, is cut off for the raw margins.
+# the constraints cut it off at the xor already, and then the fan-in holds the falling toggle alone
 unset_timing_derate
 foreach lane [dict keys $lanes] {
   lassign [dict get $lanes $lane] clock clock_port ports
@@ -181,12 +182,14 @@ foreach lane [dict keys $lanes] {
       lappend rise_toggles $name
     }
   }
-  if {[llength $fall_toggles] != 1 || [llength $rise_toggles] != 1} {
-    fail "lane $lane: lane${lane}_clk comes from [llength $fall_toggles] falling-edge and [llength $rise_toggles] rising-edge toggles, not one of each"
+  if {[llength $fall_toggles] != 1 || [llength $rise_toggles] > 1} {
+    fail "lane $lane: lane${lane}_clk comes from [llength $fall_toggles] falling-edge and [llength $rise_toggles] rising-edge toggles, not one falling and at most one rising"
     dict unset lanes $lane
     continue
   }
-  set_disable_timing [get_cells [lindex $rise_toggles 0]]
+  if {[llength $rise_toggles]} {
+    set_disable_timing [get_cells [lindex $rise_toggles 0]]
+  }
 }
 
 proc arrivals {pin} {
