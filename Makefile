@@ -23,7 +23,7 @@ include scripts/scan.mk
 TARGETS_BUILD ?= $(BUILD)/targets
 include scripts/targets.mk
 
-.PHONY: all synth units units-run floorplan place cts groute route final gds route-check route-check-selftest picture check-floorplan early model-test bench doc-picture ci clean FORCE
+.PHONY: all synth units units-run floorplan place cts groute route final gds signoff route-check route-check-selftest picture check-floorplan early model-test bench doc-picture ci clean FORCE
 
 all: place picture check-floorplan
 
@@ -132,6 +132,17 @@ route-check-selftest:
 	@if scripts/check_route.sh tests/cases/route_markers.rpt tests/cases/route_slack_negative.txt $(BUILD)/selftest/pending; then \
 	  echo "FAIL route check selftest: a marker and negative slack passed"; exit 1; \
 	else echo "PASS route check selftest: a marker and negative slack fail"; fi
+
+# the whole sign-off of the routed design, then the project's own target scripts; every one
+# runs, and the target fails if any did
+signoff: final gds
+	@failed=0; \
+	signoff run signoff/fetx.toml --out $(BUILD)/signoff -j 2 || failed=1; \
+	for check in pin-timing clock-tree slvt-share scan-shift route-check; do \
+	  $(MAKE) --no-print-directory $$check || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory utilization TARGETS_DEF=$(BUILD)/place/fetx.def || failed=1; \
+	exit $$failed
 
 # reference model against the cases derived from the specification
 model-test:

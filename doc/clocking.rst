@@ -117,7 +117,36 @@ gates are LVT or SLVT cells. The insertion budget at the slow corner is:
 The core and lane trees must stay within 380 ps of insertion delay and
 60 ps of skew at the slow corner, the root mux and gates included. Each lane
 has its own tree from its lane gate, balanced over its launch registers and
-its two toggle registers.
+its rising toggle register.
+
+The trees are built with SLVT buffers (``BUFx4`` to ``BUFx16f``) and clock
+wire values of M5, whose resistance is about a third of the default estimate.
+The tree builder is held to 30 ps of skew of its own and 55 ps of slew at the
+register pins. The macros' clock pins are sinks of the register tree like any
+flop. ``make clock-tree`` reports the skew and insertion delay of every tree
+at the slow corner from the routed layout and its extracted parasitics.
+
+Launch cells
+~~~~~~~~~~~~
+
+Each lane pin is driven by the same four cells, for data, valid and the
+forwarded clock alike: a scan flop, an inverter, the launch XOR and a port
+buffer (``SDFHx2`` or ``SDFLx2`` and ``INVx2`` and ``BUFx4`` of LVT, and
+``XOR2x2`` of RVT). The flow sets these cells when the ports are buffered,
+places them in the lane's fence and keeps them from every later repair. Left
+to repair, the data path was sized to x4 SLVT cells while the clock path,
+which the repair treats as clock network, stayed at x1 RVT, and the two
+arrived 146 ps apart at the slow corner.
+
+The forwarded clock's rising edge comes from the falling toggle. That flop
+is launched by the falling edge of the lane tree, which is slower than the
+rising edge, and a falling-edge scan flop is about 30 ps slower from clock to
+output than a rising-edge one. Together they delayed the forwarded rising
+edge by about 65 ps against the data at the slow corner, beyond the 40 ps
+window. The falling toggle of each lane is therefore clocked from two buffer
+levels higher in its lane tree, and it drives the XOR's A input, which is
+the input that the data bits use. The sign-off configuration lists
+the falling toggles as registers clocked apart for pin timing.
 
 Lane pins
 ---------
@@ -151,7 +180,10 @@ covers it too.
 Before the clock tree is built the forwarded clock is ideal and leaves out
 its toggle register and XOR, while the data path counts its own register and
 XOR. The pin check then reads short by that delay, 60 to 100 ps, at every
-lane. It is judged with propagated clocks only.
+lane. It is judged with propagated clocks only, one corner at a time
+(``make pin-timing``). With both corners loaded in one session the forwarded
+clock's latency mixes them, so the flow leaves the lane pins out of its repair
+and their cells are kept as set.
 
 Ports
 -----

@@ -103,8 +103,10 @@ The east part takes 0.80 of the width left beside the field, which is
 3,100 um2 at the target utilization once scan is in, and the space north of
 the field is 68 x 61 um.
 
-Each lane's launch registers and XOR cells are fenced in a strip 5.4 um wide
-against the east edge, a quarter of the core high, beside the lane's pins.
+Each lane's launch registers, inverters, XOR cells and port buffers are
+fenced in a strip 5.4 um wide against the east edge, a quarter of the core
+high, beside the lane's pins. Their cells are listed under Launch cells in
+Lantana-FETX clocking and constraints.
 The fences are exclusive, so no other cell is placed there. Clock buffers of
 the lane trees join no fence and are placed beside it.
 
@@ -186,6 +188,21 @@ Taps and routing layers
 Well taps (``TAPCELL_ASAP7_75t_R``) stand every 24 um along each row, and at
 both row ends, so every cell lies well within 30 um of a tap. Signal nets
 route on M2 to M7 and clock nets on M4 to M7.
+
+Global routing keeps back a share of each layer's tracks for the detailed
+router: 45% of M2, which also carries the cells' pin access, 25% of M3 to M5,
+and 10% of M6 and M7. M6 is the only horizontal layer across the macro field,
+and with the stock 25% it overflowed on 1,682 gcell edges over the field.
+
+The crossbar's wires climb to M6 to cross the macros. Where they climbed just
+beside a macro's pin edge they took the tracks that the macro's own pins need
+for their vias, and the detailed router left its markers in a line along the
+pin edge of the east column. Global routing therefore gives up 85% of M5 and
+M6 in a 3.24 um strip along every macro pin edge, so that the through wires
+climb further into the channel.
+
+Fill and decap cells are placed before detailed routing, so that the router
+keeps its spacing to them.
 
 Scan
 ----

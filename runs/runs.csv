@@ -4,3 +4,12 @@ synth-8,fdf3fb8,synth,8,116844,,,,not run,not run,not run,,runs/trial-synthesis.
 place-8a,ab3a228,place,8,119384,138047,-46.1,-671.5,not run,not run,not run,28410,runs/place-8.rst
 place-8b,5fe880f,place,8,116773,135025,7.8,0.0,not run,not run,not run,28320,runs/place-8.rst
 place-8c,04d6172,place,8,117860,129413,-7.2,-11.4,not run,not run,not run,28454,runs/place-8.rst
+route-8a,1e1c1c8,route,8,117157,,-84.2,-161.2,not run,53,1352,,runs/route-8.rst
+route-8b,1e1c1c8*,route,8,117157,,19.1,0.0,5.0,36,266,,runs/route-8.rst
+route-8c,1e1c1c8*,route,8,117157,,not run,not run,not run,,2430,,runs/route-8.rst
+route-8d,522925d,route,8,117157,,-20.4,-33.8,not run,,135,,runs/route-8.rst
+route-8e,522925d*,route,8,117157,,6.6,0.0,4.0,,57,,runs/route-8.rst
+route-8f,522925d*,groute,8,117157,,not run,not run,not run,GRT-0116,not run,,runs/route-8.rst
+route-8g,522925d*,route,8,117157,,-42.4,-42.4,5.1,36,32,,runs/route-8.rst
+route-8h,cbd9de9,route,8,117157,143007,-82.6,-138.5,5.6,,59,,runs/route-8.rst
+route-8i,ac1ef98,route,8,117157,139650,39.0,0.0,0.6,310,109,30419,runs/route-8.rst

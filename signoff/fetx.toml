@@ -30,8 +30,67 @@ what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hburst[*]", "ahb_hprot[*]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[2*]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "the slave decodes a transfer from htrans[1] alone (IDLE and BUSY both carry none), takes every beat of a burst as a single transfer with its own address, has no protection checks, and no register holds a writable bit above bit 17"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_fifo.rd_acknowledge", "g_lane[*].u_fifo.rd_gray", "g_lane[*].u_fifo.rd_needs", "g_lane[*].u_fifo.wr_gray", "g_lane[*].u_fifo.wr_request", "g_lane[*].u_launch.underrun_seen", "u_regs.u_core_regs.lane_enable", "u_regs.u_handshake.acknowledge", "u_regs.u_handshake.request"]
+reason = "two-flop synchronizers of fetx_sync: the lane FIFOs' Gray-coded pointers and their reset requests and acknowledges, the lane underrun flags and enables, and the register handshake's request and acknowledge, each a single bit or a Gray count"
+
+[[crossing]]
+scheme = "reset"
+from = ["phy_rst_n"]
+to = ["u_clock_reset.u_phy_reset.u_first", "u_clock_reset.u_phy_reset.u_second"]
+reason = "asynchronous reset port into its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_clock_reset.u_fab_reset.u_first", "u_clock_reset.u_fab_reset.u_second"]
+reason = "asynchronous reset port into its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clock_reset.u_core_reset.u_first", "u_clock_reset.u_core_reset.u_second"]
+reason = "asynchronous reset port into its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.u_core_reset.u_second"]
+reason = "the synchronized core reset sets the core-in-reset flag of the fabric side asynchronously, and a synchronizer releases it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_ahb_slave.request_data", "u_regs.u_ahb_slave.request_index", "u_regs.u_ahb_slave.request_target", "u_regs.u_ahb_slave.request_write"]
+to = ["u_regs.u_handshake.core_request"]
+reason = "the request fields are held from the rise of the four-phase request until its acknowledge returns, and the core takes them only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_handshake.response"]
+to = ["u_regs.u_ahb_slave.ahb_hrdata", "u_regs.u_ahb_slave.state"]
+reason = "the response is held from the rise of the acknowledge until the request falls, and the slave takes it only under the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["u_regs.u_core_regs.am_length", "u_regs.u_core_regs.am_period"]
+to = ["u_am_gap.gap", "u_am_gap.count"]
+reason = "AM_PERIOD and AM_LENGTH may be written only while every lane is disabled, and the gap counter runs only once a lane is enabled through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_fifo.block_type", "g_lane[*].u_fifo.payload"]
+to = ["g_lane[*].u_launch.data_out"]
+reason = "FIFO words, read only at entries that the synchronized Gray write pointer shows written"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["g_lane[*].u_launch.*", "g_lane[*].u_fifo.*", "u_*"]
+to = ["scan_out"]
+reason = "each scan chain ends on a flop of whichever domain lies at its end, and in func mode scan_out carries no data (false path in the constraints)"
+
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 [[coverage.exclude]]
 module = "fetx_ahb_slave"
