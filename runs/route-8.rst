@@ -149,8 +149,17 @@ output delays, uncertainty and derates::
 Without derates and uncertainty, data leaves each lane's pins over a spread
 of 45 to 71 ps against the forwarded clock at the slow corner (lane 0:
 -55.6 to +8.7 ps), beyond the 40 ps on each side that the window allows,
-and lane 3 sits 63 ps off centre. The spread is not yet explained by a
-report; the launch registers' clock arrivals differ by 23 ps within a lane.
+and lane 3 sits 63 ps off centre. Setup and hold slack of a lane add up to
+-18 to -28 ps, so no shift of the forwarded clock alone can pass both. A
+read of lane 0 at the slow corner without derates shows where the window
+goes: the latest data arrivals of the 133 pins lie within 20 ps of each
+other (329 to 350 ps from the clock edge, against 341 ps for the forwarded
+rising edge), but hold takes each pin's faster transition and the forwarded
+clock's slower one, and the two transitions differ by about 20 ps on each
+side. The 5% derates then cost about 16 ps on each check, since data and
+forwarded clock part at the root of the lane tree, about 230 ps before the
+pins. The launch path needs shorter and more symmetric stages after the
+point where data and clock part, which has not been tried.
 
 Sign-off
 --------
