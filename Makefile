@@ -16,6 +16,8 @@ export BUILD_DIR := $(BUILD)
 
 include tools/tools.mk
 include tools/sim.mk
+EQ_NETLIST ?= $(BUILD)/final/fetx.v
+include tools/equivalence.mk
 
 # the project's own checks of the routed design
 SCAN_NETLIST ?= $(BUILD)/final/fetx.v
@@ -150,7 +152,7 @@ route-check-selftest:
 signoff: final gds
 	@failed=0; \
 	signoff run signoff/fetx.toml --out $(BUILD)/signoff -j 2 || failed=1; \
-	for check in pin-timing clock-tree slvt-share scan-shift route-check; do \
+	for check in pin-timing clock-tree slvt-share scan-shift route-check equivalence; do \
 	  $(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory utilization TARGETS_DEF=$(BUILD)/place/fetx.def || failed=1; \
@@ -165,7 +167,7 @@ bench:
 	signoff run signoff/fetx.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench -j $(NUM_THREADS)
 
 ci: model-test bench xcheck
-	$(MAKE) final gds check-floorplan early route-check-selftest route-check scan-shift
+	$(MAKE) final gds check-floorplan early route-check-selftest route-check scan-shift equivalence
 
 clean:
 	rm -rf $(BUILD)
