@@ -24,6 +24,8 @@ SCAN_NETLIST ?= $(BUILD)/final/fetx.v
 include scripts/scan.mk
 TARGETS_BUILD ?= $(BUILD)/targets
 include scripts/targets.mk
+POWER_DIR ?= $(BUILD)/power
+include scripts/power.mk
 
 .PHONY: all synth units units-run floorplan place cts groute route final gds views signoff route-check route-check-selftest picture check-floorplan early model-test bench doc-picture ci clean FORCE
 
@@ -152,7 +154,7 @@ route-check-selftest:
 signoff: final gds
 	@failed=0; \
 	signoff run signoff/fetx.toml --out $(BUILD)/signoff -j 2 || failed=1; \
-	for check in pin-timing clock-tree slvt-share scan-shift route-check equivalence; do \
+	for check in pin-timing clock-tree slvt-share scan-shift route-check equivalence idle-power; do \
 	  $(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory utilization TARGETS_DEF=$(BUILD)/place/fetx.def || failed=1; \

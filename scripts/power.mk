@@ -1,0 +1,128 @@
+POWER_DIR ?= /var/cache/fetx-power
+POWER_NETLIST ?= build/fetx/final/fetx.v
+POWER_DEF ?= build/fetx/final/fetx.def
+POWER_SPEF ?= build/fetx/final/fetx.spef
+POWER_CLOCK_TREE ?= $(if $(POWER_SPEF),1,0)
+POWER_CORNER ?= TT
+POWER_LIMIT ?= 0.18
+POWER_MIN_ANNOTATED ?= 0.95
+POWER_THREADS ?= 4
+OPENROAD ?= openroad
+FLOW_HOME ?= /opt/orfs/flow
+
+# window in core cycles after the lanes lock, inside the 9000 quiet cycles of the idle test
+POWER_SETTLE ?= 3000
+POWER_WINDOW ?= 4000
+POWER_STOP = $(shell expr $(POWER_SETTLE) + $(POWER_WINDOW))
+POWER_TESTS = idle workload
+POWER_SCOPE = fetx_power_tb/bench/dut
+POWER_SEED ?= 1
+POWER_SIM_SECONDS ?= 1200
+
+# one folder for each layout stage, so that a placed and a final run do not mix
+POWER_STAGE = $(notdir $(patsubst %/,%,$(dir $(POWER_NETLIST))))
+POWER_RUN = $(POWER_DIR)/$(POWER_STAGE)
+POWER_SIM = $(POWER_RUN)/sim/fetx_power
+POWER_BENCH = rtl/fetx_pkg.sv tb/fakeregfile_128x64.sv tb/fetx_tb_pkg.sv tb/fetx_tb.sv tb/fetx_power_tb.sv
+POWER_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+POWER_LIBERTY = $(foreach vt,RVT LVT SLVT,$(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(POWER_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
+
+.PHONY: idle-power idle-power-selftest idle-power-inputs
+
+idle-power-inputs:
+	@for file in $(POWER_NETLIST) $(POWER_DEF) $(POWER_SPEF); do \
+	  [ -s $$file ] || { echo "FAIL: $$file is missing or empty"; exit 1; }; \
+	done
+	@for tool in verilator python3 $(OPENROAD); do \
+	  command -v $$tool > /dev/null || { echo "FAIL: $$tool not found"; exit 1; }; \
+	done
+
+# netlist, layout and parasitics are copied together, since the stage folders are rewritten
+# while the simulation runs
+$(POWER_RUN)/layout.done: $(POWER_NETLIST) $(POWER_DEF) $(POWER_SPEF)
+	@mkdir -p $(@D)
+	cp $(POWER_NETLIST) $(POWER_RUN)/fetx.v
+	cp $(POWER_DEF) $(POWER_RUN)/fetx.def
+	$(if $(POWER_SPEF),cp $(POWER_SPEF) $(POWER_RUN)/fetx.spef,rm -f $(POWER_RUN)/fetx.spef)
+	touch $@
+
+# with the kit's own models the bench fails at gate level in Verilator and runs ten times
+# slower, so the cells are modelled from their Liberty functions
+$(POWER_RUN)/cells.v: $(POWER_RUN)/layout.done scripts/cell_models.py
+	python3 scripts/cell_models.py --netlist $(POWER_RUN)/fetx.v $(addprefix --liberty ,$(POWER_LIBERTY)) \
+	  --exclude fakeregfile_128x64 --output $@
+
+$(POWER_SIM): $(POWER_RUN)/cells.v $(POWER_BENCH) scripts/power_trace.vlt
+	verilator --binary --timing -j $(POWER_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps --x-initial unique --x-assign unique --trace-saif --trace-underscore \
+	  --top-module fetx_power_tb -Itb --Mdir $(@D) -o $(@F) scripts/power_trace.vlt \
+	  rtl/fetx_pkg.sv $(POWER_RUN)/cells.v tb/fakeregfile_128x64.sv $(POWER_RUN)/fetx.v \
+	  tb/fetx_tb_pkg.sv tb/fetx_tb.sv tb/fetx_power_tb.sv > $(POWER_RUN)/sim.log 2>&1 \
+	  || { tail -20 $(POWER_RUN)/sim.log; echo "FAIL: simulation build, see $(POWER_RUN)/sim.log"; exit 1; }
+
+# each test runs twice from time zero, stopped at the start and at the end of the window
+$(POWER_RUN)/runs.done: $(POWER_SIM)
+	@mkdir -p $(POWER_RUN)/runs
+	@pids=""; \
+	for test in $(POWER_TESTS); do \
+	  for point in start:$(POWER_SETTLE) end:$(POWER_STOP); do \
+	    name=$$test-$${point%%:*}; \
+	    timeout $(POWER_SIM_SECONDS) $(POWER_SIM) +verilator+rand+reset+2 +verilator+seed+$(POWER_SEED) \
+	      +test=$$test +seed=$(POWER_SEED) +stop=$${point#*:} +activity=$(POWER_RUN)/runs/$$name.saif \
+	      > $(POWER_RUN)/runs/$$name.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for test in $(POWER_TESTS); do \
+	  for name in $$test-start $$test-end; do \
+	    log=$(POWER_RUN)/runs/$$name.log; \
+	    grep -q '^POWER bench errors 0$$' $$log || { tail -5 $$log; echo "FAIL: $$name did not reach its stop cleanly"; status=1; }; \
+	    grep '^POWER\|Verilator: \$$finish' $$log | sed "s/^/$$name: /"; \
+	  done; \
+	  [ "$$(grep '^POWER lanes up' $(POWER_RUN)/runs/$$test-start.log)" = \
+	    "$$(grep '^POWER lanes up' $(POWER_RUN)/runs/$$test-end.log)" ] \
+	    || { echo "FAIL: the two $$test runs differ before the window"; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] && touch $@
+
+$(POWER_RUN)/%.saif: $(POWER_RUN)/runs.done scripts/power_activity.py
+	python3 scripts/power_activity.py --netlist $(POWER_RUN)/fetx.v \
+	  --start $(POWER_RUN)/runs/$*-start.saif --end $(POWER_RUN)/runs/$*-end.saif \
+	  --source-scope $(POWER_SCOPE) --scope $(POWER_SCOPE) --output $@
+
+POWER_SPAN = core cycles $(POWER_SETTLE) to $(POWER_STOP) after the lanes lock
+POWER_RUN_NAMES = POWER_IDLE_RUN="test=idle seed=$(POWER_SEED), $(POWER_SPAN)" \
+  POWER_WORKLOAD_RUN="test=workload seed=$(POWER_SEED), $(POWER_SPAN)"
+
+POWER_ENV = $(POWER_RUN_NAMES) POWER_CORNER=$(POWER_CORNER) POWER_LIMIT=$(POWER_LIMIT) POWER_MIN_ANNOTATED=$(POWER_MIN_ANNOTATED) \
+  POWER_THREADS=$(POWER_THREADS) POWER_CLOCK_TREE=$(POWER_CLOCK_TREE) \
+  POWER_SCOPE=$(POWER_SCOPE) FLOW_HOME=$(FLOW_HOME)
+
+# the kit's Liberty warns of timing groups on output ports (STA-1212), which are left out of the listing
+idle-power: idle-power-inputs $(POWER_RUN)/idle.saif $(POWER_RUN)/workload.saif
+	@$(POWER_ENV) POWER_DEF=$(POWER_RUN)/fetx.def POWER_SPEF=$(if $(POWER_SPEF),$(POWER_RUN)/fetx.spef) POWER_IDLE_ACTIVITY=$(POWER_RUN)/idle.saif \
+	  POWER_WORKLOAD_ACTIVITY=$(POWER_RUN)/workload.saif \
+	  $(OPENROAD) -exit -no_splash -threads $(POWER_THREADS) scripts/idle_power.tcl > $(POWER_RUN)/power.log 2>&1; \
+	status=$$?; grep -v '^\[INFO\|^\[WARNING STA-1212\]' $(POWER_RUN)/power.log; \
+	[ $$status -eq 0 ] || { grep -q '^FAIL' $(POWER_RUN)/power.log || echo "FAIL: power analysis exited with $$status"; exit 1; }
+
+# both bad inputs must be refused: a cut-off activity file, and activity under another scope
+idle-power-selftest: idle-power-inputs
+	@mkdir -p $(POWER_DIR)/selftest
+	@python3 scripts/power_activity.py --netlist $(POWER_NETLIST) \
+	  --start tests/cases/power_truncated.saif --end tests/cases/power_truncated.saif \
+	  --source-scope $(POWER_SCOPE) --scope $(POWER_SCOPE) --output $(POWER_DIR)/selftest/truncated.saif \
+	  > $(POWER_DIR)/selftest/truncated.log 2>&1; \
+	status=$$?; cat $(POWER_DIR)/selftest/truncated.log; \
+	[ $$status -ne 0 ] && grep -q '^FAIL' $(POWER_DIR)/selftest/truncated.log \
+	  || { echo "FAIL: a truncated activity file was accepted"; exit 1; }
+	@$(POWER_ENV) POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_IDLE_ACTIVITY=tests/cases/power_wrong_scope.saif \
+	  POWER_WORKLOAD_ACTIVITY=tests/cases/power_wrong_scope.saif \
+	  $(OPENROAD) -exit -no_splash -threads $(POWER_THREADS) scripts/idle_power.tcl \
+	  > $(POWER_DIR)/selftest/wrong_scope.log 2>&1; \
+	status=$$?; grep '^FAIL\|activity on' $(POWER_DIR)/selftest/wrong_scope.log; \
+	[ $$status -ne 0 ] && grep -q '^FAIL.*activity covers' $(POWER_DIR)/selftest/wrong_scope.log \
+	  || { echo "FAIL: activity under the wrong scope was accepted"; exit 1; }
+	@echo "PASS: both bad activity inputs were refused"
