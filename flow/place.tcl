@@ -4,7 +4,12 @@ source $flow_dir/scan.tcl
 read_stage floorplan
 set_parasitics
 
-# the launch xors are kept as written, so the keep is lifted while their ports get buffers
+# a first placement orders the chains by location
+global_placement -density $place_density
+stitch_scan_chains
+
+# ports are buffered once the chains reach scan_in and scan_out. the launch xors are kept as written,
+# so the keep is lifted while their ports get buffers
 set block [ord::get_db_block]
 set launch_xors {}
 foreach inst [$block getInsts] {
@@ -64,10 +69,6 @@ foreach lane {0 1 2 3} {
   }
   puts "place: lane $lane launch cells [llength [lsort -unique $launch_cells]]"
 }
-
-# a first placement orders the chains by location
-global_placement -density $place_density
-stitch_scan_chains
 
 # the launch cells are kept once the chains pass through them
 foreach inst $launch_insts {
