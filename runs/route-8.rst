@@ -180,3 +180,56 @@ The 22 unread inputs (``ahb_htrans[0]``, ``ahb_hburst``, ``ahb_hprot`` and
 (commit 60b907f). Sign-off's timing of route-8e found ten pins up to 65 ps
 over the 320 ps slew limit, so global routing now repairs slew and
 capacitance before timing.
+
+Whole sign-off of route-8h
+--------------------------
+
+The whole ``signoff run`` of route-8h (commit cbd9de9, ``-j 2``) was
+stopped after 90 minutes, with its drc check at 10 of 96 windows. The
+checks it had finished::
+
+   PASS  lock         2 of 2 items passed
+   PASS  size         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   FAIL  lvs          6 of 7 items passed
+           fail shorts: 13 shorts
+   PASS  equiv        6 of 6 items passed
+   PASS  macros       7 of 7 items passed
+   FAIL  crossings    1 of 2 items passed
+           fail unlisted/func: 51162 crossings with no [[crossing]] entry
+   ERROR power        0 of 1 items passed
+           error run: power.workload is plusargs, or one of the bench's runs
+   ERROR ir           0 of 1 items passed
+   PASS  rtl          6 of 6 items passed
+   FAIL  electrical   10 of 13 items passed
+           fail slew/func/SS: 83 pins over; worst _153137_/A3 0.487 ns (at most 0.32)
+           fail port_buffers: 14 ports meet logic with no buffer or pad between
+   PASS  parasitics   3 of 3 items passed
+   FAIL  slack        31 of 39 items passed
+           fail setup/func/SS: -0.08499 ns, read_client[27] to read_data[206]
+           fail output_hold/func/SS: -0.07848 ns, 532 of 575 endpoints
+           fail hold/shift/SS: -0.19111 ns, 493 of 75723 endpoints
+   PASS  corners      11 of 11 items passed
+
+Not reached: drc, routing, clocks, sdc, exceptions, constrained, bench on
+the netlists, coverage and mutants. The drc check runs KLayout over 96
+windows of the layout, about 7 minutes each here, so a whole run at this
+size takes far longer than a working session; it needs more jobs for that
+check alone.
+
+What followed: the crossings are listed under ``[[crossing]]`` and the
+workload is named with its seed (commit e44dca2); the ports are buffered
+after the chains are stitched (commit da83ea6); the setup miss is the path
+that route-8i closes in the flow's view. The lvs shorts are the router's
+markers. The slew misses and the hold misses of the shift mode, on the
+chains and on paths between domains that ``scan_clk`` times as one clock,
+are open.
+
+A flow that times the shift mode's paths beside the functional ones after
+the tree is built (``test_mode`` and ``scan_en`` freed, ``scan_clk`` added,
+run route-8j on a copy of the working tree of commit c3ed9c1) put 8,195 hold
+buffers in at the clock tree stage against 5,389, and left the core clock
+94 ps short after routing, so it was not taken.
