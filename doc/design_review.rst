@@ -112,25 +112,25 @@ and every model test passes. The flow steps have not been signed off.
        The 40 ps window is split between leaf skew, clock-to-output mismatch,
        on-chip variation and duty-cycle distortion. The 30 ps uncertainty
        applies to ``lane*_tx``, not to the forwarded clocks.
-     - flow: timing signoff of ``lane*_data`` and ``lane*_valid`` against
-       ``lane*_clk`` at SS and FF
-     - not run
+     - ``make pin-timing`` at SS and FF, one corner a session
+     - fail: hold slack down to -78 ps at SS and -21 ps at FF (run
+       route-8i); data spreads over 45 to 71 ps within a lane
    * - DR-10
      - Core clock insertion delay was 472 to 496 ps with RVT cells and a
        root buffer.
      - serious
      - LVT and SLVT clock cells, and the scan mux drives the branch gates
        directly. The stage budget is about 310 ps against 380 ps.
-     - flow: clock tree synthesis and its insertion delay report at SS
-     - not run
+     - ``make clock-tree`` at SS on the routed layout
+     - pass: core tree 277.8 to 332.8 ps, 55.1 ps of skew (run route-8i)
    * - DR-11
      - The east part could not hold its units at 62% utilization
        (7,500 to 8,100 of 9,840 um2).
      - serious
      - The macro field moves west of centre, the east part is about 90 um
        wide, and the part widths come from trial synthesis.
-     - flow: trial synthesis and floorplan utilization report
-     - not run
+     - trial synthesis, ``make utilization``
+     - pass: 62.3% after placement (run route-8i)
    * - DR-12
      - The idle power ratio could not close while the 65-bit placement
        stages toggled on every position.
@@ -139,8 +139,10 @@ and every model test passes. The flow steps have not been signed off.
        for client and overhead blocks, idle and error constants are made at
        the lane side, FIFO payload is written only for payload types, and
        queue selects hold while a queue is empty.
-     - flow: power analysis with ``+test=idle`` and ``+test=workload``
-     - not run
+     - ``make idle-power``, gate-level activity of ``+test=idle`` and
+       ``+test=workload`` on the routed netlist
+     - fail: 34.9% (route-8h), mostly clock buffers above the branch gates
+       and flops on ungated clocks
    * - C1
      - A walk that interleaved instances scrambled a client spanning two
        instances.
