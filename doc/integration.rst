@@ -207,10 +207,22 @@ Hand-off views
    * - Verilog netlist
      - final netlist with scan chains stitched
    * - SPEF
-     - extracted parasitics, one per corner
+     - extracted parasitics
    * - SDC
      - constraints per mode: functional (``constraints/fetx_func.sdc``) and
        scan shift (``constraints/fetx_shift.sdc``)
 
 The views of ``fakeregfile_128x64`` come from the ASAP7 platform and are not
 part of the hand-off.
+
+``make views`` writes them to ``build/fetx/views``. Each Liberty model is
+written in a session that loads its corner alone, because with both corners
+loaded the fast model takes the slow corner's clock-to-output. ASAP7 has one
+set of extraction rules, so one SPEF serves both corners. The models are
+written from the functional constraints, which drive every input, the
+clock ports too, with ``BUFx4_ASAP7_75t_R``, so the clock port's driver delay
+is counted into every arc of the model, and a top that drives the clock
+itself counts it twice. The constraints use ``at_mean_arrival``, a procedure of
+the sign-off tool (``/opt/signoff/sdc.tcl``), to place port budgets at the
+mean clock arrival; a tool without it needs the equivalent
+``-reference_pin`` settings.
