@@ -11,7 +11,7 @@ proc marker_count {report} {
   return $count
 }
 
-set report $build_dir/route/drc.rpt
+set report $route_report
 set markers [marker_count $report]
 for {set round 1} {$round <= $route_finish_rounds && $markers > 0} {incr round} {
   file copy -force $report $report.kept
