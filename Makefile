@@ -27,7 +27,7 @@ include scripts/targets.mk
 POWER_DIR ?= $(BUILD)/power
 include scripts/power.mk
 
-.PHONY: all synth units units-run floorplan place cts groute route final gds views signoff route-check route-check-selftest picture check-floorplan early model-test bench doc-picture ci clean FORCE
+.PHONY: all synth units units-run floorplan place cts groute route eco final gds views signoff route-check route-check-selftest picture check-floorplan early model-test bench doc-picture ci clean FORCE
 
 all: place picture check-floorplan
 
@@ -37,6 +37,7 @@ place: $(BUILD)/place/fetx.odb
 cts: $(BUILD)/cts/fetx.odb
 groute: $(BUILD)/groute/fetx.odb
 route: $(BUILD)/route/fetx.odb
+eco: $(BUILD)/eco/fetx.odb
 final: $(BUILD)/final/fetx.odb
 gds: $(BUILD)/final/fetx.gds
 picture: $(BUILD)/place/fetx.png
@@ -55,7 +56,8 @@ $(HASH_DIR)/place.sha: $(BUILD)/floorplan/fetx.odb $(FLOW_COMMON) flow/place.tcl
 $(HASH_DIR)/cts.sha: $(BUILD)/place/fetx.odb $(FLOW_COMMON) flow/cts.tcl $(wildcard $(FLOW_HOOKS)/cts_*.tcl $(FLOW_HOOKS)/repair_*.tcl)
 $(HASH_DIR)/groute.sha: $(BUILD)/cts/fetx.odb $(FLOW_COMMON) flow/groute.tcl $(wildcard $(FLOW_HOOKS)/repair_*.tcl)
 $(HASH_DIR)/route.sha: $(BUILD)/groute/fetx.odb $(FLOW_COMMON) flow/route.tcl $(wildcard $(FLOW_HOOKS)/route_*.tcl)
-$(HASH_DIR)/final.sha: $(BUILD)/route/fetx.odb $(FLOW_COMMON) flow/final.tcl
+$(HASH_DIR)/eco.sha: $(BUILD)/route/fetx.odb $(FLOW_COMMON) flow/eco.tcl $(wildcard $(FLOW_HOOKS)/route_*.tcl $(FLOW_HOOKS)/repair_*.tcl)
+$(HASH_DIR)/final.sha: $(BUILD)/eco/fetx.odb $(FLOW_COMMON) flow/final.tcl
 
 $(SYNTH_DIR)/fetx.v: $(HASH_DIR)/synth.sha
 	@mkdir -p $(@D)
@@ -89,6 +91,10 @@ $(BUILD)/groute/fetx.odb: $(HASH_DIR)/groute.sha
 $(BUILD)/route/fetx.odb: $(HASH_DIR)/route.sha
 	@mkdir -p $(@D)
 	$(PNR) -log $(@D)/route.log flow/route.tcl
+
+$(BUILD)/eco/fetx.odb: $(HASH_DIR)/eco.sha
+	@mkdir -p $(@D)
+	$(PNR) -log $(@D)/eco.log flow/eco.tcl
 
 $(BUILD)/final/fetx.odb: $(HASH_DIR)/final.sha
 	@mkdir -p $(@D)
@@ -140,7 +146,7 @@ early: $(BUILD)/place/fetx.odb
 
 # router markers and negative slack of the routed design, unless signoff/pending lists them
 route-check: $(BUILD)/final/fetx.odb
-	scripts/check_route.sh $(BUILD)/route/drc.rpt $(BUILD)/final/timing.txt signoff/pending
+	scripts/check_route.sh $(BUILD)/eco/drc.rpt $(BUILD)/final/timing.txt signoff/pending
 
 route-check-selftest:
 	@mkdir -p $(BUILD)/selftest

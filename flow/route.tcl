@@ -12,9 +12,15 @@ global_connect
 check_placement -verbose
 
 file mkdir $build_dir/route
-detailed_route -output_drc $build_dir/route/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+set route_report $build_dir/route/drc.rpt
+detailed_route -output_drc $route_report -bottom_routing_layer M2 -top_routing_layer M7 \
   -droute_end_iter $route_end_iterations -verbose 1
 set route_finish_rounds 3
 tool_hook route_finish
 
 write_stage route
+
+# parasitics of the routed metal for the repair of the next stage, taken after the layout is written,
+# since extraction drops the router's patches. shorts that the router left would stop it
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+write_spef $build_dir/route/fetx.spef

@@ -1,0 +1,27 @@
+set corners {slow fast}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+
+read_stage route
+set_parasitics
+tool_hook repair_options
+read_spef $build_dir/route/fetx.spef
+
+# slew and capacitance left after routing, mended in place and routed again where cells changed.
+# the fill comes out first, since it holds every free site
+remove_fillers
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental
+filler_placement $fill_cells
+global_connect
+
+file mkdir $build_dir/eco
+set route_report $build_dir/eco/drc.rpt
+detailed_route -output_drc $route_report -bottom_routing_layer M2 -top_routing_layer M7 \
+  -droute_end_iter $route_end_iterations -verbose 1
+set route_finish_rounds 3
+tool_hook route_finish
+
+write_stage eco
