@@ -14,3 +14,5 @@ route-8g,522925d*,route,8,117157,,-42.4,-42.4,5.1,36,32,,runs/route-8.rst
 route-8h,cbd9de9,route,8,117157,143007,-82.6,-138.5,5.6,,59,,runs/route-8.rst
 route-8i,ac1ef98,route,8,117157,139650,39.0,0.0,0.6,310,109,30419,runs/route-8.rst
 route-8j,c3ed9c1*,route,8,117157,143246,-94.4,-156.7,not run,,81,,runs/route-8.rst
+route-8k,da83ea6,route,8,117157,130421,32.8,0.0,4.5,,24,,runs/signoff-ci.rst
+route-8l,33c7193,eco,8,117157,130421,32.8,0.0,4.5,275,18,30647,runs/signoff-ci.rst

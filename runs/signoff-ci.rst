@@ -32,3 +32,25 @@ empty term on the fill (implied by the free-space term) and the walk's group
 load held on. The floorplan check passed on the placed design, and the reset
 X check printed ``XCHECK PASS``. No whole sign-off run was made: the block is
 not routed.
+
+CI through detailed routing
+---------------------------
+
+From commit da83ea6 on, ``make ci`` builds the design to the routed layout
+and its GDS. ``.ci/run`` was run from a clean clone with an empty ``HOME``
+at that commit (run route-8k) and exited 0 after 28.5 minutes on eight
+threads. Besides the lines above (bench 18 of 18, coverage 6 of 6, mutants
+2 of 2, and the early run's placement, exceptions and constrained passing
+with sdc open), it printed::
+
+   XCHECK PASS: 3073 core, 1366 fabric and 3557 phy samples, 3521 of them with lane clocks
+   PASS route check selftest: a marker and negative slack fail
+   OPEN route check: 24 router markers, listed in signoff/pending
+   PASS route check: no negative slack
+   PASS scan chains: 16 chains, 36204 scan flops
+   PASS scan shift: 16 chains, 2391 shift cycles
+   PASS: build/fetx/final/fetx.v is equivalent to the rtl
+
+The lock check reads N/A in a clone, which has no lock folder beside it.
+Commit 33c7193 adds the ECO stage; its run from a clean clone (route-8l) is
+recorded below.

@@ -82,13 +82,6 @@ from = ["g_lane[*].u_fifo.block_type", "g_lane[*].u_fifo.payload"]
 to = ["g_lane[*].u_launch.data_out"]
 reason = "FIFO words, read only at entries that the synchronized Gray write pointer shows written"
 
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["g_lane[*].u_launch.*", "g_lane[*].u_fifo.*", "u_*"]
-to = ["scan_out"]
-reason = "each scan chain ends on a flop of whichever domain lies at its end, and in func mode scan_out carries no data (false path in the constraints)"
-
 [power]
 workload = "test=workload,seed=1"
 
