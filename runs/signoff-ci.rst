@@ -54,3 +54,23 @@ with sdc open), it printed::
 The lock check reads N/A in a clone, which has no lock folder beside it.
 Commit 33c7193 adds the ECO stage; its run from a clean clone (route-8l) is
 recorded below.
+
+Run route-8l
+------------
+
+``.ci/run`` from a clean clone at commit 33c7193 exited 0 after 28.4
+minutes, with the same lines as above except ``OPEN route check: 18 router
+markers`` after the ECO stage. On its layout, ``signoff run --only
+crossings,power,ir,electrical,routing`` reported::
+
+   OPEN  crossings    11 of 12 items passed
+           fail other/g_lane[*].u_launch.*: matches no crossing that an earlier entry has not taken
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/SS: 11 pins over; worst rebuffer13726/A 0.3214 ns (at most 0.32)
+
+The unmatched entry (for ``scan_out``) is removed. The power, ir and routing
+checks of that run had not finished when the session ended and were
+stopped. The project's scripts on the same layout: ``make clock-tree``,
+``make slvt-share`` and ``make utilization`` (on the placed layout) pass,
+``make pin-timing`` fails at both corners, and ``make idle-power`` gives
+35.2%.
