@@ -48,7 +48,7 @@ $(HASH_DIR)/%.sha: FORCE
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FILES)
+FLOW_COMMON := flow/setup.tcl flow/libraries.tcl flow/settings.tcl $(SDC_FILES)
 
 $(HASH_DIR)/synth.sha: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES)
 $(HASH_DIR)/floorplan.sha: $(SYNTH_DIR)/fetx.v $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl

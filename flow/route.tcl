@@ -13,8 +13,7 @@ check_placement -verbose
 
 file mkdir $build_dir/route
 set route_report $build_dir/route/drc.rpt
-detailed_route -output_drc $route_report -bottom_routing_layer M2 -top_routing_layer M7 \
-  -droute_end_iter $route_end_iterations -verbose 1
+route_detailed $route_report
 set route_finish_rounds 3
 tool_hook route_finish
 

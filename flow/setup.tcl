@@ -1,33 +1,17 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set build_dir $::env(BUILD_DIR)
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
+source $flow_dir/libraries.tcl
 source $flow_dir/settings.tcl
 set_thread_count $::env(NUM_THREADS)
-
-# technology and cells
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform_dir/lef/fakeregfile_128x64.lef
+read_cell_lefs
 
 # slow corner, and the fast one for hold where a stage asks for it
 if {![info exists corners]} {
   set corners {slow}
 }
 define_corners {*}$corners
-set lib_dir $platform_dir/lib/NLDM
 foreach corner $corners {
-  set process [dict get {slow SS fast FF} $corner]
-  foreach vt {RVT LVT SLVT} {
-    # the kit's own releases, named in full because a later FF release of the RVT cells sits beside them
-    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_${release}.lib.gz
-    }
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-  }
-  # the macro has a typical view only, which the constraints derate
-  read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
+  read_cell_libraries [dict get {slow SS fast FF} $corner] -corner $corner
 }
 
 # cells kept out of repair, as in synthesis
@@ -114,6 +98,13 @@ proc write_reports {stage} {
   close $report
   report_design_area > $build_dir/$stage/area.txt
   report_design_area
+}
+
+# detailed routing on the signal layers, with its markers written to the stage's report
+proc route_detailed {report} {
+  global route_end_iterations
+  detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7 \
+    -droute_end_iter $route_end_iterations -verbose 1
 }
 
 # options of the router's own, kept with the tool settings
