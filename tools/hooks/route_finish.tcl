@@ -17,8 +17,7 @@ for {set round 1} {$round <= $route_finish_rounds && $markers > 0} {incr round} 
   file copy -force $report $report.kept
   begin_trial
   finish_route
-  detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7 \
-    -droute_end_iter $route_end_iterations -verbose 1
+  route_detailed $report
   set before $markers
   set markers [marker_count $report]
   puts "route: finishing round $round, markers $before to $markers"
