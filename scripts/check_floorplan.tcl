@@ -1,24 +1,10 @@
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
+source [file join [file dirname [file normalize [info script]]] layout.tcl]
 source flow/settings.tcl
 set def_file $::env(CHECK_DEF)
 
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform_dir/lef/fakeregfile_128x64.lef
-read_def $def_file
+read_layout "floorplan check" $def_file
 
 set block [ord::get_db_block]
-set failures 0
-proc fail {message} {
-  global failures
-  puts "FAIL $message"
-  incr failures
-}
-proc um {value} {
-  ord::dbu_to_microns $value
-}
 proc plain {name} {
   string map {\\ {}} $name
 }
@@ -30,14 +16,8 @@ set aspect [expr {double([$die dx]) / [$die dy]}]
 if {abs($aspect - $core_aspect) > 0.02} {
   fail [format "outline is %.3f:1, not %.2f:1" $aspect $core_aspect]
 }
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isFiller]} {
-    continue
-  }
-  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-}
+lassign [cell_areas $block] areas counts
+set cell_area [tcl::mathop::+ {*}[dict values $areas]]
 set utilization [expr {$cell_area / ([um [$core dx]] * [um [$core dy]])}]
 if {abs($utilization - $core_utilization) > 0.03} {
   fail [format "utilization is %.1f%%, target %.0f%% within 3 points" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]

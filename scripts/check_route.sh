@@ -14,33 +14,36 @@ for file in "$drc_report" "$timing_report" "$pending"; do
   fi
 done
 
-markers=$(grep -c '^violation type:' "$drc_report")
-if [ "$markers" -gt 0 ]; then
-  if grep -q '^route_markers ' "$pending"; then
-    echo "OPEN route check: $markers router markers, listed in $pending"
+# a finding passes as open only when the pending file lists its key
+judge() {
+  local key=$1 finding=$2 clean=$3
+  if [ -z "$finding" ]; then
+    echo "PASS route check: $clean"
+  elif grep -q "^$key " "$pending"; then
+    echo "OPEN route check: $finding, listed in $pending"
   else
-    echo "FAIL route check: $markers router markers, not listed in $pending"
+    echo "FAIL route check: $finding, not listed in $pending"
     failures=$((failures + 1))
   fi
-else
-  echo "PASS route check: no router markers"
-fi
+}
 
+markers=$(grep -c '^violation type:' "$drc_report")
 # one line a clock after the header: clock, wns, tns, failing endpoints
 if ! awk 'NR == 1 { if ($1 != "clock") exit 1; next } NF != 4 || $2 !~ /^-?[0-9.]+$/ { exit 1 }' "$timing_report"; then
   echo "FAIL route check: unreadable slack report $timing_report"
   exit 1
 fi
 negative=$(awk 'NR > 1 && $2 < 0 { printf "%s %s ps, ", $1, $2 }' "$timing_report")
-if [ -n "$negative" ]; then
-  if grep -q '^flow_slack ' "$pending"; then
-    echo "OPEN route check: negative slack (${negative%, }), listed in $pending"
-  else
-    echo "FAIL route check: negative slack (${negative%, }), not listed in $pending"
-    failures=$((failures + 1))
-  fi
-else
-  echo "PASS route check: no negative slack"
+
+finding=""
+if [ "$markers" -gt 0 ]; then
+  finding="$markers router markers"
 fi
+judge route_markers "$finding" "no router markers"
+finding=""
+if [ -n "$negative" ]; then
+  finding="negative slack (${negative%, })"
+fi
+judge flow_slack "$finding" "no negative slack"
 
 exit $((failures > 0))

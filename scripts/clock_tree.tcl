@@ -1,5 +1,5 @@
 set constraints_dir [file join [file dirname [file dirname [file normalize [info script]]]] constraints]
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
+source [file join [file dirname [file normalize [info script]]] layout.tcl]
 set skew_limit 60.0
 set insertion_limit 380.0
 set limited_clocks {core_clk lane0_tx lane1_tx lane2_tx lane3_tx}
@@ -11,42 +11,13 @@ if {$corner ni {slow fast} || $mode ni {func shift}} {
   puts "FAIL clock tree: CORNER must be slow or fast and MODE func or shift"
   exit 1
 }
-if {![info exists ::env(DEF)] || ![file readable $::env(DEF)]} {
-  puts "FAIL clock tree $corner $mode: no readable layout in DEF"
-  exit 1
-}
-set spef ""
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  set spef $::env(SPEF)
-  if {![file readable $spef]} {
-    puts "FAIL clock tree $corner $mode: cannot read parasitics $spef"
-    exit 1
-  }
-}
 set_thread_count 4
 suppress_message STA 1212
 suppress_message STA 1010
 
-# technology, cells and the corner's libraries
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform_dir/lef/fakeregfile_128x64.lef
-# each group is read at the release the platform names, since SIMPLE RVT FF has a later
-# second release beside it with the same cells
-set lib_dir $platform_dir/lib/NLDM
+# layout and the corner's libraries
 set process [dict get {slow SS fast FF} $corner]
-foreach vt {RVT LVT SLVT} {
-  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_$release
-  }
-}
-read_liberty $lib_dir/fakeregfile_128x64.lib
-if {[catch {read_def $::env(DEF)} message]} {
-  puts "FAIL clock tree $corner $mode: cannot read layout $::env(DEF): $message"
-  exit 1
-}
+read_layout "clock tree $corner $mode" [expr {[info exists ::env(DEF)] ? $::env(DEF) : ""}] $process
 
 set fanout {}
 foreach pin [all_registers -clock_pins] {
@@ -68,47 +39,7 @@ proc ::sta::set_slew_limit_clk {clock rise_fall path_type min_max slew} {
 read_sdc $constraints_dir/fetx_${mode}.sdc
 
 # parasitics
-if {$spef ne ""} {
-  if {[catch {read_spef $spef} message]} {
-    puts "FAIL clock tree $corner $mode: cannot read parasitics $spef: $message"
-    exit 1
-  }
-  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-  if {![regexp {Found \d+ unannotated drivers} $annotation]} {
-    puts "FAIL clock tree $corner $mode: no parasitic annotation report for $spef"
-    exit 1
-  }
-  set bare {}
-  foreach line [split $annotation \n] {
-    set name [string trim $line]
-    if {$name eq "" || [string match Found* $name]} {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if {$pin ne ""} {
-      set net [get_nets -quiet -of_objects $pin]
-      set loads [expr {$net in {"" NULL} ? 0 : [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
-    } elseif {[set port [[ord::get_db_block] findBTerm $name]] ne "NULL"} {
-      set net [$port getNet]
-      set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
-    } else {
-      # a driver the layout cannot name counts as one that has loads
-      set loads 1
-    }
-    if {$loads > 0} {
-      lappend bare $name
-    }
-  }
-  if {[llength $bare]} {
-    puts "FAIL clock tree $corner $mode: [llength $bare] driven nets lack parasitics in $spef, such as [lindex $bare 0]"
-    exit 1
-  }
-  set parasitics "extracted, $spef"
-} else {
-  source $platform_dir/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "ESTIMATE from placement, no extraction"
-}
+set parasitics [read_parasitics "clock tree $corner $mode"]
 unset_timing_derate
 
 puts ""
@@ -123,13 +54,6 @@ if {$largest > 0 && $largest <= $tree_fanout_limit} {
 }
 puts "arrivals    propagated, without the constraints' derates"
 puts ""
-
-set failures 0
-proc fail {message} {
-  global failures
-  puts "FAIL $message"
-  incr failures
-}
 
 proc arrivals {pin} {
   with_output_to_variable text [list report_arrival -digits 3 $pin]

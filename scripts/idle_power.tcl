@@ -1,6 +1,6 @@
 package require json
 
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow libraries.tcl]
 set process $::env(POWER_CORNER)
 set limit $::env(POWER_LIMIT)
 set min_annotated $::env(POWER_MIN_ANNOTATED)
@@ -30,22 +30,9 @@ proc step_done {name} {
   set step_start [clock seconds]
 }
 
-# technology and cells
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform_dir/lef/fakeregfile_128x64.lef
-
-# libraries of the power corner
-set lib_dir $platform_dir/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib.gz]
-  }
-  read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_*.lib]
-}
-read_liberty $lib_dir/fakeregfile_128x64.lib
+# technology, cells and the libraries of the power corner
+read_cell_lefs
+read_cell_libraries $process
 
 # layout and parasitics
 read_def $::env(POWER_DEF)

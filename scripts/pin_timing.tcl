@@ -1,5 +1,5 @@
 set constraints_dir [file join [file dirname [file dirname [file normalize [info script]]]] constraints]
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
+source [file join [file dirname [file normalize [info script]]] layout.tcl]
 set margin_limit 600.0
 set data_bits 132
 set tree_fanout_limit 100
@@ -9,42 +9,13 @@ if {![info exists ::env(CORNER)] || $::env(CORNER) ni {slow fast}} {
   exit 1
 }
 set corner $::env(CORNER)
-if {![info exists ::env(DEF)] || ![file readable $::env(DEF)]} {
-  puts "FAIL pin timing $corner: no readable layout in DEF"
-  exit 1
-}
-set spef ""
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  set spef $::env(SPEF)
-  if {![file readable $spef]} {
-    puts "FAIL pin timing $corner: cannot read parasitics $spef"
-    exit 1
-  }
-}
 set_thread_count 4
 suppress_message STA 1212
 suppress_message STA 1010
 
-# technology, cells and the corner's libraries
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform_dir/lef/fakeregfile_128x64.lef
-# each group is read at the release the platform names, since SIMPLE RVT FF has a later
-# second release beside it with the same cells
-set lib_dir $platform_dir/lib/NLDM
+# layout and the corner's libraries
 set process [dict get {slow SS fast FF} $corner]
-foreach vt {RVT LVT SLVT} {
-  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_$release
-  }
-}
-read_liberty $lib_dir/fakeregfile_128x64.lib
-if {[catch {read_def $::env(DEF)} message]} {
-  puts "FAIL pin timing $corner: cannot read layout $::env(DEF): $message"
-  exit 1
-}
+read_layout "pin timing $corner" [expr {[info exists ::env(DEF)] ? $::env(DEF) : ""}] $process
 
 # a clock net that still drives hundreds of registers means the tree is not built, and clocks stay ideal
 set fanout {}
@@ -56,47 +27,7 @@ set ::clock_tree_built [expr {$largest > 0 && $largest <= $tree_fanout_limit}]
 read_sdc $constraints_dir/fetx_func.sdc
 
 # parasitics
-if {$spef ne ""} {
-  if {[catch {read_spef $spef} message]} {
-    puts "FAIL pin timing $corner: cannot read parasitics $spef: $message"
-    exit 1
-  }
-  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-  if {![regexp {Found \d+ unannotated drivers} $annotation]} {
-    puts "FAIL pin timing $corner: no parasitic annotation report for $spef"
-    exit 1
-  }
-  set bare {}
-  foreach line [split $annotation \n] {
-    set name [string trim $line]
-    if {$name eq "" || [string match Found* $name]} {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if {$pin ne ""} {
-      set net [get_nets -quiet -of_objects $pin]
-      set loads [expr {$net in {"" NULL} ? 0 : [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
-    } elseif {[set port [[ord::get_db_block] findBTerm $name]] ne "NULL"} {
-      set net [$port getNet]
-      set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
-    } else {
-      # a driver the layout cannot name counts as one that has loads
-      set loads 1
-    }
-    if {$loads > 0} {
-      lappend bare $name
-    }
-  }
-  if {[llength $bare]} {
-    puts "FAIL pin timing $corner: [llength $bare] driven nets lack parasitics in $spef, such as [lindex $bare 0]"
-    exit 1
-  }
-  set parasitics "extracted, $spef"
-} else {
-  source $platform_dir/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "ESTIMATE from placement, no extraction"
-}
+set parasitics [read_parasitics "pin timing $corner"]
 
 puts ""
 puts "layout      $::env(DEF)"
@@ -108,13 +39,6 @@ if {$::clock_tree_built} {
   puts "clocks      IDEAL, no clock tree in this layout (a clock net drives $largest register clock pins)"
 }
 puts ""
-
-set failures 0
-proc fail {message} {
-  global failures
-  puts "FAIL $message"
-  incr failures
-}
 
 # lane ports and forwarded clocks
 set lanes {}

@@ -1,20 +1,7 @@
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
+source [file join [file dirname [file normalize [info script]]] layout.tcl]
 set share_limit 35.0
 
-if {![info exists ::env(DEF)] || ![file readable $::env(DEF)]} {
-  puts "FAIL slvt share: no readable layout in DEF"
-  exit 1
-}
-
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform_dir/lef/fakeregfile_128x64.lef
-if {[catch {read_def $::env(DEF)} message]} {
-  puts "FAIL slvt share: cannot read layout $::env(DEF): $message"
-  exit 1
-}
+read_layout "slvt share" [expr {[info exists ::env(DEF)] ? $::env(DEF) : ""}]
 
 # instances by threshold voltage
 set physical_types {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST ENDCAP_TOPLEFT ENDCAP_TOPRIGHT ENDCAP_BOTTOMLEFT ENDCAP_BOTTOMRIGHT}

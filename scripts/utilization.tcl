@@ -1,54 +1,14 @@
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
+source [file join [file dirname [file normalize [info script]]] layout.tcl]
 set target_utilization 62.0
 set utilization_tolerance 3.0
 set target_aspect 1.2
 set aspect_tolerance 0.02
 
-if {![info exists ::env(DEF)] || ![file readable $::env(DEF)]} {
-  puts "FAIL utilization: no readable layout in DEF"
-  exit 1
-}
-
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform_dir/lef/fakeregfile_128x64.lef
-if {[catch {read_def $::env(DEF)} message]} {
-  puts "FAIL utilization: cannot read layout $::env(DEF): $message"
-  exit 1
-}
-
+read_layout utilization [expr {[info exists ::env(DEF)] ? $::env(DEF) : ""}]
 set block [ord::get_db_block]
-set failures 0
-proc fail {message} {
-  global failures
-  puts "FAIL $message"
-  incr failures
-}
-proc um {value} {
-  ord::dbu_to_microns $value
-}
 
 # cell areas, fillers and decaps left out as in the floorplan check
-set areas {standard 0.0 tap 0.0 macro 0.0}
-set counts {standard 0 tap 0 macro 0 filler 0}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isFiller]} {
-    dict incr counts filler
-    continue
-  }
-  if {[$master isBlock]} {
-    set kind macro
-  } elseif {[$master getType] eq "CORE_WELLTAP"} {
-    set kind tap
-  } else {
-    set kind standard
-  }
-  dict incr counts $kind
-  dict set areas $kind [expr {[dict get $areas $kind] + [um [$master getWidth]] * [um [$master getHeight]]}]
-}
+lassign [cell_areas $block] areas counts
 if {[dict get $counts standard] == 0} {
   fail "utilization: the layout holds no standard cells"
 }
