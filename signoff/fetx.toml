@@ -82,6 +82,12 @@ from = ["g_lane[*].u_fifo.block_type", "g_lane[*].u_fifo.payload"]
 to = ["g_lane[*].u_launch.data_out"]
 reason = "FIFO words, read only at entries that the synchronized Gray write pointer shows written"
 
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "the scan chains are stitched by location and end on flip-flops of any domain; scan_out carries no data in functional mode and the functional constraints take it as a false path"
+
 [power]
 workload = "test=workload,seed=1"
 
