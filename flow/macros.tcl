@@ -25,6 +25,19 @@ set column_x [list $field_x0 \
   [expr {$field_x0 + 3 * $macro_width + 2 * $macro_channel + $macro_back_gap}]]
 puts [format "macros: field from x %.3f to %.3f um" $field_x0 [expr {$field_x0 + $field_width}]]
 
+# a pin edge on an M5 track leaves the router no legal via onto the edge pins, so each column moves
+# until its pin edge lies midway between two M5 tracks
+set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set track_origin [lindex $m5_tracks 0]
+set track_step [expr {[lindex $m5_tracks 1] - $track_origin}]
+set snapped_x {}
+foreach x $column_x orientation $macro_orientations {
+  set edge [ord::microns_to_dbu [expr {$orientation eq "MY" ? $x + $macro_width : $x}]]
+  set shift [expr {$track_step / 2 - ($edge - $track_origin) % $track_step}]
+  lappend snapped_x [expr {$x + [ord::dbu_to_microns $shift]}]
+}
+set column_x $snapped_x
+
 # a bank fills one column half, its two macros stacked
 foreach macro $macros {
   lassign $macro inst bank index
