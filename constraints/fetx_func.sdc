@@ -87,6 +87,13 @@ set_max_delay -ignore_clock_latency 700 -from [get_clocks {phy_tx_clk lane*_tx}]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {phy_tx_clk lane*_tx}]
 set_false_path -hold -from [get_clocks {phy_tx_clk lane*_tx}] -to [get_clocks core_clk]
 
+# lane side and fabric registers never meet in function, and the scan hops between them carry data only
+# while shifting, so they are bounded like the crossings above
+set_max_delay -ignore_clock_latency 700 -from [get_clocks fab_clk] -to [get_clocks {phy_tx_clk lane*_tx}]
+set_max_delay -ignore_clock_latency 700 -from [get_clocks {phy_tx_clk lane*_tx}] -to [get_clocks fab_clk]
+set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks {phy_tx_clk lane*_tx}]
+set_false_path -hold -from [get_clocks {phy_tx_clk lane*_tx}] -to [get_clocks fab_clk]
+
 # scan ports, which the shift mode times
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 0 [get_ports scan_in*]
