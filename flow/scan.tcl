@@ -26,17 +26,41 @@ proc swap_scan_flops {} {
   puts "scan: $swapped flops swapped to scan flops"
 }
 
+# the root mux that a register's clock comes through, across buffers and clock gates
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set source [$driver getInst]
+    if {[regexp {u_(core|phy|fab)_mux\.u_cell$} [string map {\\ {}} [$source getName]] -> root]} {
+      return $root
+    }
+    set master [[$source getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$source findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set net [[$source findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  error "scan: no root mux found for the clock of [$inst getName]"
+}
+
 proc stitch_scan_chains {} {
-  global scan_chains scan_end_exclude
+  global scan_chains scan_end_exclude scan_root_order
   set block [ord::get_db_block]
   set scan_enable [[$block findBTerm scan_en] getNet]
 
-  # scan flops and their places
+  # scan flops, their places and clock roots
   set flops {}
   foreach inst [$block getInsts] {
     if {[regexp {^SDF([HL])x} [[$inst getMaster] getName] -> edge]} {
       set box [$inst getBBox]
-      lappend flops [list $inst $edge [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      lappend flops [list $inst $edge [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [clock_root $inst]]
     }
   }
   set flops [lsort -integer -index 2 $flops]
@@ -47,19 +71,35 @@ proc stitch_scan_chains {} {
     set strip [lrange $flops [expr {$chain * $total / $scan_chains}] [expr {($chain + 1) * $total / $scan_chains - 1}]]
     set falling {}
     set rising {}
+    foreach root $scan_root_order {
+      dict set rising $root {}
+    }
     foreach flop $strip {
       if {[lindex $flop 1] eq "L"} {
         lappend falling $flop
+      } elseif {[dict exists $rising [lindex $flop 4]]} {
+        dict lappend rising [lindex $flop 4] $flop
       } else {
-        lappend rising $flop
+        error "scan: clock root [lindex $flop 4] is not in the chain order"
       }
     }
-    set half [expr {[llength $rising] / 2}]
-    set up [lsort -integer -index 3 [lrange $rising 0 [expr {$half - 1}]]]
-    set down [lsort -integer -decreasing -index 3 [lrange $rising $half end]]
 
-    # falling-edge flops lead the chain, because a rising-edge flop ahead of one would lose a bit each shift
-    set order [concat [lsort -integer -index 3 $falling] $up $down]
+    # falling-edge flops lead the chain, because a rising-edge flop ahead of one would lose a bit each shift.
+    # in shift mode every root mux passes scan_clk, and the trees below them differ by up to 170 ps, so the
+    # rising-edge flops follow root by root from the latest tree to the earliest. each hop between roots then
+    # lands on an earlier clock, which leaves its hold time to the launch delay
+    set order [lsort -integer -index 3 $falling]
+    set hops 0
+    foreach root $scan_root_order {
+      set group [dict get $rising $root]
+      set half [expr {[llength $group] / 2}]
+      set up [lsort -integer -index 3 [lrange $group 0 [expr {$half - 1}]]]
+      set down [lsort -integer -decreasing -index 3 [lrange $group $half end]]
+      if {[llength $group] && [llength $order]} {
+        incr hops
+      }
+      set order [concat $order $up $down]
+    }
 
     # a chain never ends on a synchronizer flop, which the crossing checks would take for a new crossing
     set last [expr {[llength $order] - 1}]
@@ -92,7 +132,7 @@ proc stitch_scan_chains {} {
     if {$old ne "NULL"} {
       remove_dead_drivers $old
     }
-    puts "scan: chain $chain has [llength $order] flops"
+    puts "scan: chain $chain has [llength $order] flops and $hops hops between clock roots"
   }
 
   # gates that synthesis inferred have their test enable tied low, and must open while shifting

@@ -38,6 +38,8 @@ set mesh_pitch 20.0
 # scan
 set scan_chains 16
 set scan_end_exclude {_sync\.capture}
+# root muxes from the latest tree in shift mode to the earliest
+set scan_root_order {core phy fab}
 
 # placement
 set place_density 0.70
