@@ -78,6 +78,41 @@ foreach net [lsort -unique $launch_nets] {
   $net setDoNotTouch 1
 }
 
+# in shift mode scan_clk reaches every tree through the three root muxes. a repair that clones a
+# mux or buffers one branch of scan_clk sets trees apart (by 140 ps between lanes in route-8o),
+# more than a chain hop out of a kept launch register can hold, so the port buffer, the nets up to
+# the muxes and the muxes themselves are kept as they are
+set scan_clock_nets [list [[$block findBTerm scan_clk] getNet]]
+set scan_clock_kept {}
+while {[llength $scan_clock_nets]} {
+  set scan_clock_nets [lassign $scan_clock_nets net]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^u_clock_reset\.u_(core|phy|fab)_mux\.u_cell$} [$inst getName]]} {
+      $inst setDoNotTouch 1
+      lappend scan_clock_kept [$inst getName]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      $inst setDoNotTouch 1
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend scan_clock_nets [$out getNet]
+        }
+      }
+    } else {
+      error "place: scan_clk reaches [$inst getName] ($master), not a root mux"
+    }
+  }
+}
+if {[llength [lsort -unique $scan_clock_kept]] != 3} {
+  error "place: scan_clk reaches [llength [lsort -unique $scan_clock_kept]] root muxes, not 3"
+}
+puts "place: scan_clk kept up to [join [lsort -unique $scan_clock_kept] {, }]"
+
 global_placement -timing_driven -skip_initial_place -density $place_density
 estimate_parasitics -placement
 
