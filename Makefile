@@ -27,7 +27,7 @@ include scripts/targets.mk
 POWER_DIR ?= $(BUILD)/power
 include scripts/power.mk
 
-.PHONY: all synth units units-run floorplan place cts groute route eco final gds views signoff route-check route-check-selftest picture check-floorplan early model-test bench doc-picture ci clean FORCE
+.PHONY: all synth units units-run floorplan place cts scan_hold groute route eco final gds views signoff route-check route-check-selftest picture check-floorplan early model-test bench doc-picture ci clean FORCE
 
 all: place picture check-floorplan
 
@@ -35,6 +35,7 @@ synth: $(SYNTH_DIR)/fetx.v
 floorplan: $(BUILD)/floorplan/fetx.odb
 place: $(BUILD)/place/fetx.odb
 cts: $(BUILD)/cts/fetx.odb
+scan_hold: $(BUILD)/scan_hold/fetx.odb
 groute: $(BUILD)/groute/fetx.odb
 route: $(BUILD)/route/fetx.odb
 eco: $(BUILD)/eco/fetx.odb
@@ -54,7 +55,8 @@ $(HASH_DIR)/synth.sha: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES)
 $(HASH_DIR)/floorplan.sha: $(SYNTH_DIR)/fetx.v $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 $(HASH_DIR)/place.sha: $(BUILD)/floorplan/fetx.odb $(FLOW_COMMON) flow/place.tcl flow/scan.tcl
 $(HASH_DIR)/cts.sha: $(BUILD)/place/fetx.odb $(FLOW_COMMON) flow/cts.tcl $(wildcard $(FLOW_HOOKS)/cts_*.tcl $(FLOW_HOOKS)/repair_*.tcl)
-$(HASH_DIR)/groute.sha: $(BUILD)/cts/fetx.odb $(FLOW_COMMON) flow/groute.tcl $(wildcard $(FLOW_HOOKS)/repair_*.tcl)
+$(HASH_DIR)/scan_hold.sha: $(BUILD)/cts/fetx.odb $(FLOW_COMMON) flow/scan_hold.tcl $(wildcard $(FLOW_HOOKS)/repair_*.tcl)
+$(HASH_DIR)/groute.sha: $(BUILD)/scan_hold/fetx.odb $(FLOW_COMMON) flow/groute.tcl $(wildcard $(FLOW_HOOKS)/repair_*.tcl)
 $(HASH_DIR)/route.sha: $(BUILD)/groute/fetx.odb $(FLOW_COMMON) flow/route.tcl $(wildcard $(FLOW_HOOKS)/route_*.tcl)
 $(HASH_DIR)/eco.sha: $(BUILD)/route/fetx.odb $(FLOW_COMMON) flow/eco.tcl $(wildcard $(FLOW_HOOKS)/route_*.tcl $(FLOW_HOOKS)/repair_*.tcl)
 $(HASH_DIR)/final.sha: $(BUILD)/eco/fetx.odb $(FLOW_COMMON) flow/final.tcl
@@ -83,6 +85,10 @@ $(BUILD)/place/fetx.odb: $(HASH_DIR)/place.sha
 $(BUILD)/cts/fetx.odb: $(HASH_DIR)/cts.sha
 	@mkdir -p $(@D)
 	$(PNR) -log $(@D)/cts.log flow/cts.tcl
+
+$(BUILD)/scan_hold/fetx.odb: $(HASH_DIR)/scan_hold.sha
+	@mkdir -p $(@D)
+	$(PNR) -log $(@D)/scan_hold.log flow/scan_hold.tcl
 
 $(BUILD)/groute/fetx.odb: $(HASH_DIR)/groute.sha
 	@mkdir -p $(@D)

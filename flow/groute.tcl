@@ -2,7 +2,7 @@ set corners {slow fast}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 
-read_stage cts
+read_stage scan_hold
 set_parasitics
 tool_hook repair_options
 set_wire_rc -clock -layer $clock_wire_layer

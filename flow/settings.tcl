@@ -53,6 +53,8 @@ set clock_cluster_diameter 40
 set cts_setup_margin 20
 set setup_margin 5
 set hold_margin 5
+# shift-mode hold is repaired before routing only, so it keeps more in hand for what routing adds
+set scan_hold_margin 15
 
 # routing
 set signal_layers M2-M7
