@@ -7,11 +7,13 @@ set_parasitics
 tool_hook repair_options
 read_spef $build_dir/route/fetx.spef
 
-# slew and capacitance left after routing, mended in place and routed again where cells changed.
+# slew, capacitance and hold left after routing, mended in place and routed again where cells changed.
 # the fill comes out first, since it holds every free site
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 5
+# hold at the fast corner on extracted wires, missed by a few picoseconds on estimates
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 filler_placement $fill_cells
