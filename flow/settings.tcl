@@ -31,9 +31,15 @@ set strap_m5_width 0.12
 set strap_m5_pitch 5.4
 set strap_m6_width 0.288
 set strap_m6_pitch 5.4
+set macro_strap_pitch 2.16
+set macro_strap_m7_pitch 4.32
+# the macro grid reaches past each macro by less than the rows' cut, so the core straps cover the
+# rails just beyond it
+set macro_grid_halo 0.54
 set strap_m7_width 0.544
+set strap_m7_pitch 20.0
 set mesh_width 1.6
-set mesh_pitch 20.0
+set mesh_pitch 10.0
 
 # scan
 set scan_chains 16
