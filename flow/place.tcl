@@ -68,7 +68,37 @@ foreach lane {0 1 2 3} {
     }
   }
   puts "place: lane $lane launch cells [llength [lsort -unique $launch_cells]]"
+
+  # the next flop of a chain can lie far off, and its scan input on a kept launch net slowed the
+  # forwarded clock of route-8p by up to 42 ps (20 fF on the toggle register of lane 3). each
+  # launch register's scan input hangs on a buffer of its own at the register, so every launch
+  # register drives the same two inputs, and the scan wire stays free for repair
+  set si_buffers 0
+  foreach inst [lsort -unique $launch_cells] {
+    if {![regexp {^SDF[HL]} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm QN] getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "SI"} {
+        continue
+      }
+      set name lane${lane}_launch_si_$si_buffers
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+      set scan_net [odb::dbNet_create $block ${name}_net]
+      $iterm disconnect
+      $iterm connect $scan_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $scan_net
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      $group addInst $buffer
+      incr si_buffers
+    }
+  }
+  puts "place: lane $lane scan inputs buffered at $si_buffers launch registers"
 }
+global_connect
 
 # the launch cells are kept once the chains pass through them
 foreach inst $launch_insts {
