@@ -87,11 +87,10 @@ set_max_delay -ignore_clock_latency 700 -from [get_clocks {phy_tx_clk lane*_tx}]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {phy_tx_clk lane*_tx}]
 set_false_path -hold -from [get_clocks {phy_tx_clk lane*_tx}] -to [get_clocks core_clk]
 
-# lane side and fabric registers never meet in function, and the scan hops between them carry data only
-# while shifting, so they are bounded like the crossings above
-set_max_delay -ignore_clock_latency 700 -from [get_clocks fab_clk] -to [get_clocks {phy_tx_clk lane*_tx}]
+# lane side and fabric registers never meet in function. the chains run from the lane-side registers to the
+# fabric ones and never back, and those hops carry data only while shifting, so they are bounded like the
+# crossings above
 set_max_delay -ignore_clock_latency 700 -from [get_clocks {phy_tx_clk lane*_tx}] -to [get_clocks fab_clk]
-set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks {phy_tx_clk lane*_tx}]
 set_false_path -hold -from [get_clocks {phy_tx_clk lane*_tx}] -to [get_clocks fab_clk]
 
 # scan ports, which the shift mode times
