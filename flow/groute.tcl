@@ -13,7 +13,8 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set_global_routing_layer_adjustment M2 $route_adjustment_m2
 set_global_routing_layer_adjustment M6-M7 $route_adjustment_upper
 # through wires of the crossbar climb to M6 to cross the macros, and where they climb beside a pin edge they
-# crowd the pins' own vias, so a strip along each pin edge gives up most of M5 and M6
+# crowd the pins' own vias, so a strip along each pin edge gives up most of M5. M6 keeps its tracks there,
+# since every wire that crosses a column passes its strip on M6
 set pin_edge_strip 3.24
 set pin_edge_adjustment 0.85
 set block [ord::get_db_block]
@@ -31,7 +32,7 @@ foreach inst [$block getInsts] {
     set x1 [ord::dbu_to_microns [$box xMin]]
     set x0 [expr {$x1 - $pin_edge_strip}]
   }
-  foreach layer {M5 M6} {
+  foreach layer {M5} {
     set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment $pin_edge_adjustment
   }
 }
