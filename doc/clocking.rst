@@ -87,6 +87,13 @@ chains shift would clear them. Every clock gate is open while ``scan_en`` is
 high. The branch gates get ``scan_en`` from the RTL, and the gates that
 synthesis infers get it when the chains are stitched.
 
+Shift-mode hold is repaired in a stage of its own after the clock trees are
+built (``flow/scan_hold.tcl``), with the shift constraints and 15 ps in hand,
+because the functional constraints hold ``scan_en`` at 0 and no other stage
+times the chains. That stage leaves ``scan_en`` free rather than holding it
+at 1, because the timer passes no clock edge through a clock gate whose test
+enable is held at 1.
+
 Clock trees
 -----------
 
@@ -260,6 +267,10 @@ on either side.
    * - ``phy_tx_clk``, ``lane<n>_tx``
      - ``core_clk``
      - lane FIFO read pointers and resets, lane underrun flags
+   * - ``phy_tx_clk``, ``lane<n>_tx``
+     - ``fab_clk``
+     - nothing in function; the scan chains' hops from lane-side registers
+       to fabric ones, which carry data only while shifting
 
 The reset ports are asynchronous. Each is bounded by 700 ps to its
 synchronizer, with no hold check. The test bypass of ``fetx_reset_sync``

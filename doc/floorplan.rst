@@ -32,9 +32,9 @@ below are those of the synthesis with ``CLIENTS`` = 8.
    * - target utilization
      - 62%
    * - core
-     - 234.468 x 195.480 um (45,834 um2)
+     - 233.982 x 195.210 um (45,676 um2)
    * - die
-     - 238.788 x 199.800 um
+     - 238.302 x 199.530 um (47,548 um2)
 
 Macro field
 -----------
@@ -66,7 +66,9 @@ placed in the channel that its macros face.
      - four macros and two channels wide, four macros high
 
 The macros block M1 to M4, so the bank-to-queue crossbar crosses them on M5
-to M7.
+to M7. Each column then moves by less than half an M5 track so that its pin
+edge lies midway between two M5 tracks: with the edge on a track, the router
+found no legal via onto the edge pins and left its markers along it.
 
 Regions
 -------
@@ -158,29 +160,45 @@ Power grid
      - 0.018
      - 0.27 (row)
    * - M5
-     - straps, crossing the macros' M4 supply pins
+     - straps
      - 0.12
      - 5.4
+   * - M5 over each macro
+     - straps crossing the macro's M4 supply pins
+     - 0.12
+     - 2.16
    * - M6
      - straps
      - 0.288
      - 5.4
    * - M7
-     - straps under the M9 mesh
+     - straps
      - 0.544
      - 20
+   * - M7 over each macro
+     - straps joining M6 to the M8 mesh
+     - 0.544
+     - 4.32
    * - M8, M9
      - mesh
      - 1.6
-     - 20
+     - 10
 
-M6 and M8 both run horizontally, so the sparse M7 straps join them. The vias
-from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 one of
-0.114 um, because the default arrays break the cut spacing of the kit. M8 and
-M9 have no resistance in the platform's layer values, so the flow gives them
-8.4 and 8.9 mohm per square. The macro grid only adds vias from the macros'
-M4 pins to the M5 straps. Static drop must stay within 3% per rail at 4 mW
-per macro.
+M6 and M8 both run horizontally, so the M7 straps join them. The vias from M6
+to M7 use a cut pitch of 0.078 um and those from M8 to M9 one of 0.114 um,
+because the default arrays break the cut spacing of the kit. M8 and M9 have no
+resistance in the platform's layer values, so the flow gives them 8.4 and 8.9
+mohm per square. M7 carries signals and M8 and M9 do not, so the mesh is the
+denser. Each macro draws about 8 mA through its M4 pins, about seven times
+the current of the same area of cells, so it has a grid of its own: M5 straps
+2.16 um apart on its supply pins, joined to the M6 straps, and M7 straps
+4.32 um apart, joined to M6 and to the M8 mesh. That grid reaches 0.54 um past
+the macro, less than the rows' 1.08 um cut, so the core's M5 straps also
+cover the rails just beyond the macro. With the core's sparse M7 alone, the
+macro current ran along the M6 straps and the static drop reached 4.7% (run
+route-8l); with the macro grid it is 1.7% on VDD and 1.0% on VSS (route-8p,
+an estimate on the macro's typical model). Static drop must stay within 3%
+per rail.
 
 Taps and routing layers
 -----------------------
@@ -197,9 +215,12 @@ and with the stock 25% it overflowed on 1,682 gcell edges over the field.
 The crossbar's wires climb to M6 to cross the macros. Where they climbed just
 beside a macro's pin edge they took the tracks that the macro's own pins need
 for their vias, and the detailed router left its markers in a line along the
-pin edge of the east column. Global routing therefore gives up 85% of M5 and
-M6 in a 3.24 um strip along every macro pin edge, so that the through wires
-climb further into the channel.
+pin edge of the east column. Global routing therefore gives up 85% of M5 in a
+3.24 um strip along every macro pin edge, so that the through wires climb
+further into the channel. M6 keeps its tracks there, since every wire that
+crosses a column on M6 has to pass its strip: holding back M6 as well put 538
+tracks of overflow into the strips (route-8q). The markers themselves went
+with the pin edges' move off the M5 tracks.
 
 Fill and decap cells are placed before detailed routing, so that the router
 keeps its spacing to them.
@@ -214,7 +235,15 @@ placement. The flops are sorted by x into 16 strips of equal count. Each
 chain runs up the west half of its strip and down the east half, so both of
 its ports sit on the south edge under the strip. Falling-edge flops lead
 their chain, because a rising-edge flop ahead of one would lose a bit at each
-shift. No chain ends on the first stage of a synchronizer. ASAP7 scan flops
+shift. In shift mode ``scan_clk`` reaches every tree through the core,
+lane-side and fabric root muxes, and the trees differ by up to 170 ps, so
+the rising-edge flops of each chain follow root by root, core first, then the
+lane side, then the fabric, each group snaked by location: every hop between
+roots then lands on an earlier clock. The path from ``scan_clk`` to the root
+muxes is kept from repair, so that no repair sets one lane's tree apart from
+another's in shift mode. The scan input after each lane launch register
+hangs on a buffer at that register, so every launch register drives the same
+two inputs. No chain ends on the first stage of a synchronizer. ASAP7 scan flops
 give only QN, so every chain inverts. The test enables of clock gates that
 synthesis inferred are tied low in the netlist, and stitching moves them to
 ``scan_en``. The ``scan_en`` net gets its buffer tree from the placement
