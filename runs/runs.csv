@@ -16,3 +16,12 @@ route-8i,ac1ef98,route,8,117157,139650,39.0,0.0,0.6,310,109,30419,runs/route-8.r
 route-8j,c3ed9c1*,route,8,117157,143246,-94.4,-156.7,not run,,81,,runs/route-8.rst
 route-8k,da83ea6,route,8,117157,130421,32.8,0.0,4.5,,24,,runs/signoff-ci.rst
 route-8l,33c7193,eco,8,117157,130421,32.8,0.0,4.5,275,18,30647,runs/signoff-ci.rst
+route-8m,f12b507*,eco,8,117157,,73.5,0.0,4.2,,0,30549,runs/route-8-closing.rst
+route-8n,f12b507*,eco,8,117157,,26.1,0.0,2.7,,0,30355,runs/route-8-closing.rst
+route-8o,f12b507*,eco,8,117157,,26.9,0.0,not run,,0,,runs/route-8-closing.rst
+route-8p,f862864,eco,8,117157,130043,44.0,0.0,12.6,618,0,31676,runs/route-8-closing.rst
+route-8q,d583622,eco,8,117157,,27.6,0.0,13.0,575,0,31621,runs/route-8-closing.rst
+groute-8r,d583622*,groute,8,117157,,not run,not run,not run,691,not run,,runs/route-8-closing.rst
+groute-8s,d583622*,groute,8,117157,,not run,not run,not run,1382,not run,,runs/route-8-closing.rst
+route-8t,a09a29c*,route,8,117157,,not run,not run,not run,13,0,,runs/route-8-closing.rst
+groute-8u,a09a29c*,groute,8,117157,,not run,not run,not run,15,not run,,runs/route-8-closing.rst

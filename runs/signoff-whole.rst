@@ -1,0 +1,98 @@
+Whole sign-off runs
+===================
+
+Run route-8l, whole sign-off
+----------------------------
+
+The layout that ``.ci/run`` built from a clean clone at commit 33c7193
+(run route-8l, see the record of the sign-off runs in CI) went through one
+whole ``signoff run signoff/fetx.toml`` in both modes, with every check, at
+``-j 12``. It was the first whole run to finish: 72 minutes, with a peak of
+23.5 GB resident. The verdict was ``SIGNOFF FAIL``: 19 checks passed, five
+failed, five stayed open and five had nothing to judge. Its lines, cut to
+the first item of each failing check::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  bench        18 of 18 items passed
+   PASS  coverage     6 of 6 items passed
+   FAIL  crossings    10 of 11 items passed
+           fail unlisted/func: 1 crossings with no [[crossing]] entry: g_lane[0].u_launch.data_out[3] (phy_tx_clk) to scan_out[15] (core_clk)
+   PASS  equiv        6 of 6 items passed
+   OPEN  lvs          6 of 7 items passed
+           fail shorts: 1 shorts: _055897_ to _094734_
+   PASS  rtl          6 of 6 items passed
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/SS: 11 pins over; worst rebuffer13726/A 0.3214 ns (at most 0.32)
+           fail slew/shift/SS: 11 pins over; worst rebuffer13726/A 0.3214 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed
+   PASS  corners      11 of 11 items passed
+   OPEN  slack        32 of 39 items passed
+           fail output_hold/func/SS: -0.082464 ns, 532 of 575 endpoints miss
+           fail output_hold/func/TT: -0.040784 ns, 517 of 575 endpoints miss
+           fail output_hold/func/FF: -0.021531 ns, 181 of 575 endpoints miss
+           fail hold/shift/SS: -0.085677 ns, 388 of 75723 endpoints miss
+           fail hold/shift/TT: -0.084866 ns, 384 of 75723 endpoints miss
+           fail hold/shift/FF: -0.087981 ns, 420 of 75723 endpoints miss
+           fail output_hold/shift/FF: -0.018514 ns, 28 of 595 endpoints miss
+   PASS  gatesim      24 of 24 items passed
+   FAIL  drc          3 of 4 items passed
+           fail pending/*: nothing fails under the pending row fetx:drc: remove the row
+   FAIL  power        5 of 6 items passed
+           fail pending/*: nothing fails under the pending row fetx:power: remove the row
+   PASS  mutants      2 of 2 items passed
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 4.7376 % (at most 3), 33.2 mV at g_bank[4].u_bank.g_macro[0].u_sram.u_macro
+           fail drop/VSS: 4.5807 % (at most 3), 32.1 mV at g_bank[2].u_bank.g_macro[1].u_sram.u_macro
+   FAIL  routing      3 of 9 items passed
+           fail rules/Lef58CutSpacingTable/V4: 3, at x = 94.956 um
+           fail rules/Lef58CutSpacingTable/V5: 3
+           fail rules/Lef58EolKeepOut/M5: 15, at x = 94.944 to 94.968 um
+           fail rules/Lef58SpacingEndOfLine/M5: 1
+           fail rules/Short/M6: 1, _055897_ and _094734_ at 94.988 46.224 um
+           fail shorts: 1 shorts
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       25 of 25 items passed
+   PASS  constrained  19 of 19 items passed
+   OPEN  sdc          15 of 23 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for fetx: run once with --record, and commit it
+   figures: synth_cells=1.1714e+05 die_area_um2=47548 core_area_um2=45676 cell_area_um2=25949
+            wire_length_um=1.2065e+06 power_mw=236.87 period_ns=0.7407
+            setup_slack_ns=0.001487 hold_slack_ns=-0.087981
+
+The drc check ran its deck on 96 of the die's 480 windows and passed them;
+the power check passed. Both failed only because signoff/pending still
+held rows for them. The eight open sdc items are the ones listed in
+signoff/pending, where the locked limits give no clock or port entry.
+
+What each miss led to:
+
+- routing and lvs: every marker sat at x = 94.956 um, the pin edge of the
+  east macro column, which lay exactly on an M5 track. Each macro column is
+  now placed so that its pin edge lies midway between two M5 tracks (run
+  route-8m: no router markers; route-8o: the routing check passes).
+- crossings: the chains end on flip-flops of any domain, so the one
+  unlisted crossing into ``scan_out`` moves with each placement. One entry
+  of scheme ``other`` now takes every path into ``scan_out`` (route-8o:
+  12 of 12 items pass).
+- slack, hold in shift mode: 328 of the 388 slow-corner misses were scan
+  inputs on chain hops from a later tree to an earlier one, the rest data
+  pins between the fabric and core domains that ``scan_clk`` times as one
+  clock. The chains are now ordered from the latest tree to the earliest,
+  and a stage after the clock tree repairs hold in shift mode (route-8o:
+  1 miss at the slow corner, 134 at the fast one).
+- ir: the worst drops sit at the macros, each of which draws about 8 mA
+  through its M4 pins. See run route-8p below.
+- electrical: the slew repair after routing keeps a margin of 5 ps.
