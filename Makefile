@@ -163,9 +163,11 @@ route-check-selftest:
 
 # the whole sign-off of the routed design, then the project's own target scripts; every one
 # runs, and the target fails if any did
+# (the whole run took 72 minutes at 12 jobs, with 23.5 GB resident at its peak; at 2 jobs it had
+# not finished its drc check after 80 minutes)
 signoff: final gds
 	@failed=0; \
-	signoff run signoff/fetx.toml --out $(BUILD)/signoff -j 2 || failed=1; \
+	signoff run signoff/fetx.toml --out $(BUILD)/signoff -j $(NUM_THREADS) || failed=1; \
 	for check in pin-timing clock-tree slvt-share scan-shift route-check equivalence idle-power; do \
 	  $(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
