@@ -190,6 +190,16 @@ clock root selects ``scan_clk``, and with ``scan_en`` high every clock gate
 passes the clock. ASAP7 scan flops give only QN, so each chain inverts. The
 first stages of the reset synchronizers are not on the chains.
 
+Supplies
+--------
+
+``VDD`` and ``VSS`` are pins on M9: each net has a stripe 1.6 um wide every
+10 um, the two interleaved, across the full height of the core (23 stripes
+each). The chip's grid lands on
+them. The block's static drop from those pins, with the workload's activity
+at the typical corner, was 1.7% on ``VDD`` and 1.0% on ``VSS`` in run
+route-8p (an estimate: the macro has a typical-only model).
+
 Hand-off views
 --------------
 
