@@ -113,8 +113,9 @@ and every model test passes. The flow steps have not been signed off.
        on-chip variation and duty-cycle distortion. The 30 ps uncertainty
        applies to ``lane*_tx``, not to the forwarded clocks.
      - ``make pin-timing`` at SS and FF, one corner a session
-     - fail: hold slack down to -78 ps at SS and -21 ps at FF (run
-       route-8i); data spreads over 45 to 71 ps within a lane
+     - fail: hold slack -19.1 to -30.2 ps at SS and -5.6 to +1.9 ps at FF,
+       setup +14.9 ps or more (run route-8v); data spreads over 54 to 57 ps
+       within a lane at SS
    * - DR-10
      - Core clock insertion delay was 472 to 496 ps with RVT cells and a
        root buffer.
@@ -122,7 +123,7 @@ and every model test passes. The flow steps have not been signed off.
      - LVT and SLVT clock cells, and the scan mux drives the branch gates
        directly. The stage budget is about 310 ps against 380 ps.
      - ``make clock-tree`` at SS on the routed layout
-     - pass: core tree 277.8 to 332.8 ps, 55.1 ps of skew (run route-8i)
+     - pass: core tree 277.1 to 312.3 ps, 35.2 ps of skew (run route-8v)
    * - DR-11
      - The east part could not hold its units at 62% utilization
        (7,500 to 8,100 of 9,840 um2).
@@ -130,7 +131,7 @@ and every model test passes. The flow steps have not been signed off.
      - The macro field moves west of centre, the east part is about 90 um
        wide, and the part widths come from trial synthesis.
      - trial synthesis, ``make utilization``
-     - pass: 62.3% after placement (run route-8i)
+     - pass: 62.46% after placement (run route-8v)
    * - DR-12
      - The idle power ratio could not close while the 65-bit placement
        stages toggled on every position.

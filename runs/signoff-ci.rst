@@ -74,3 +74,53 @@ stopped. The project's scripts on the same layout: ``make clock-tree``,
 ``make slvt-share`` and ``make utilization`` (on the placed layout) pass,
 ``make pin-timing`` fails at both corners, and ``make idle-power`` gives
 35.2%.
+
+Run route-8v
+------------
+
+``.ci/run`` from a clean clone at commit 542222f exited 0 after 26.5
+minutes on eight threads. It printed::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 8 s
+   PASS  bench        18 of 18 items passed, 89 s
+   PASS  coverage     6 of 6 items passed, 101 s
+   PASS  mutants      2 of 2 items passed, 447 s
+   XCHECK PASS: 3073 core, 1366 fabric and 3557 phy samples, 3521 of them with lane clocks
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    2 of 2 items passed, 16 s
+   PASS  exceptions   3 of 3 items passed, 484 s
+   PASS  constrained  19 of 19 items passed, 484 s
+   OPEN  sdc          15 of 23 items passed, 486 s
+   PASS route check selftest: a marker and negative slack fail
+   PASS route check: no router markers
+   PASS route check: no negative slack
+   PASS scan chains: 16 chains, 36204 scan flops
+   PASS scan shift: 16 chains, 2391 shift cycles
+   PASS: build/fetx/final/fetx.v is equivalent to the rtl
+
+The flow's own view of that layout: ``core_clk`` +39.1 ps, ``fab_clk``
++249.0, ``phy_tx_clk`` +166.8 ps, lanes +142.5 ps or more, hold at the fast
+corner +13.0 ps; 12,408 shift-mode hold buffers and 363 hold buffers in the
+ECO stage. The run before it, at commit a09a29c (route-8q's design), failed
+its early exceptions check on two exceptions from ``fab_clk`` to the
+lane-side clocks that matched no path; commit c4acd77 removed them.
+
+The project's scripts on the route-8v layout, in the clone:
+
+.. code-block:: text
+
+   make slvt-share     PASS slvt share: 11.20%, limit 35%
+   make clock-tree     PASS: core_clk 35435 sinks, 277.1 to 312.3 ps, skew 35.2 ps;
+                       lanes 5.8 to 14.8 ps skew, 249.8 to 264.8 ps
+   make utilization    PASS: 62.46%, 1.194:1 (placed layout)
+   make pin-timing     FAIL at both corners:
+     lane corner setup_ps hold_ps  setup_slack hold_slack
+     0    fast     636.3   608.3        27.4      -4.1
+     1    fast     636.9   607.7        27.7      -4.7
+     2    fast     638.4   606.8        28.6      -5.6
+     3    fast     629.8   613.9        21.0       1.9
+     0    slow     635.0   589.5        21.8     -26.5
+     1    slow     636.9   586.5        24.1     -29.2
+     2    slow     639.0   586.6        25.1     -30.2
+     3    slow     627.1   595.9        14.9     -19.1
