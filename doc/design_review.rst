@@ -142,7 +142,7 @@ and every model test passes. The flow steps have not been signed off.
        queue selects hold while a queue is empty.
      - ``make idle-power``, gate-level activity of ``+test=idle`` and
        ``+test=workload`` on the routed netlist
-     - fail: 35.2% (route-8l), mostly clock buffers above the branch gates
+     - fail: 35.5% (route-8v), mostly clock buffers above the branch gates
        and flops on ungated clocks
    * - C1
      - A walk that interleaved instances scrambled a client spanning two

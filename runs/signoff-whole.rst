@@ -96,3 +96,77 @@ What each miss led to:
 - ir: the worst drops sit at the macros, each of which draws about 8 mA
   through its M4 pins. See run route-8p below.
 - electrical: the slew repair after routing keeps a margin of 5 ps.
+
+Run route-8v, whole sign-off
+----------------------------
+
+The layout that ``.ci/run`` built from a clean clone at commit 542222f (run
+route-8v, runs/signoff-ci.rst) went through one whole ``signoff run
+signoff/fetx.toml --record`` in both modes at ``-j 12``: 76 minutes, with a
+peak of 21.4 GB resident. A first attempt was killed by the machine's memory
+limit after eight minutes, with the project's pin-timing sessions and the
+idle-power simulation build running beside it; the run was started again on
+its own. The verdict was ``SIGNOFF FAIL``: 25 checks passed, one failed, two
+stayed open and six had nothing to judge::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  bench        18 of 18 items passed
+   PASS  coverage     6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    12 of 12 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 12 pins over; worst clockgate$_1618/SE 0.3286 ns (at most 0.32)
+           fail slew/shift/SS: 12 pins over; worst clockgate$_1618/SE 0.3286 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed
+   OPEN  slack        36 of 39 items passed
+           fail output_hold/func/SS: -0.029933 ns, lane2_data[55]; 532 of 575 endpoints miss
+           fail output_hold/func/TT: -0.014134 ns, lane2_data[55]; 532 of 575 endpoints miss
+           fail output_hold/func/FF: -0.006008 ns, lane2_data[55]; 353 of 575 endpoints miss
+   PASS  corners      11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  power        5 of 5 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       25 of 25 items passed
+   PASS  constrained  19 of 19 items passed
+   OPEN  sdc          15 of 23 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_client_gbps=399.74 synth_cells=1.1714e+05 die_area_um2=47548
+            core_area_um2=45676 cell_area_um2=26984 wire_length_um=1.2162e+06
+            power_mw=238.71 period_ns=0.7407 setup_slack_ns=0.014654
+            hold_slack_ns=-0.029933
+
+Items of the checks that passed, as the report gives them: ir drop on VDD
+1.7293% (12.1 mV), on VSS 0.96957% (6.79 mV), an estimate since the macro
+has a typical-only model; power 238.7 mW on the workload at TT; routing 0
+violations, 0 shorts and 0 of 157,789 signal nets open; lvs 0 shorts and 0
+of 157,791 nets open (ASAP7 has no LVS deck: metal and vias traced to the
+cells' pins, no device extracted); drc 258 rules run on 96 of the die's 480
+windows. Setup slack in sign-off's view is +14.7 ps; the only slack misses
+are output hold at the lane pins, against their forwarded clocks.
+
+The electrical miss was new in this layout (route-8p had no pin over): 12
+pins of one ``scan_en`` branch, the net of ``rebuffer14162`` with seven
+clock gates and four queue flops, at 328.6 ps against 320 ps at SS only. The
+flow's own slew report on the routed database before the ECO stage listed no
+pin over the limit, so the flow's repair did not act on it; an OpenROAD
+probe of the final layout reads 342 ps on the same pins. The cause is not
+yet traced. The miss now stands in signoff/pending, and ``signoff run --only
+electrical`` on the same layout with that row is recorded below.
