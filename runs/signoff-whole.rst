@@ -170,3 +170,17 @@ pin over the limit, so the flow's repair did not act on it; an OpenROAD
 probe of the final layout reads 342 ps on the same pins. The cause is not
 yet traced. The miss now stands in signoff/pending, and ``signoff run --only
 electrical`` on the same layout with that row is recorded below.
+
+With the electrical row in signoff/pending, ``signoff run --only electrical``
+on the same layout (its own out folder) reported::
+
+   OPEN  electrical   11 of 13 items passed, 923 s
+           fail slew/func/SS: 12 pins over; worst clockgate$_1618/SE 0.3286 ns (at most 0.32) [open: run route-8v: ...]
+           fail slew/shift/SS: 12 pins over; worst clockgate$_1618/SE 0.3286 ns (at most 0.32) [open: run route-8v: ...]
+
+An OpenROAD probe of the route stage's layout and parasitics, with the
+functional constraints, reads 342 ps on the same 12 pins, so the slew was
+there before the ECO stage. The ECO stage's repair, run with ``scan_en``
+held at 0 by the functional constraints, reported no slew violation; run on
+the same database with ``scan_en`` freed, it found three and resized three
+cells.
