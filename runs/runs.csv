@@ -26,3 +26,4 @@ groute-8s,d583622*,groute,8,117157,,not run,not run,not run,1382,not run,,runs/r
 route-8t,a09a29c*,route,8,117157,,not run,not run,not run,13,0,,runs/route-8-closing.rst
 groute-8u,a09a29c*,groute,8,117157,,not run,not run,not run,15,not run,,runs/route-8-closing.rst
 route-8v,542222f,eco,8,117157,131130,39.1,0.0,13.0,13,0,31681,runs/signoff-ci.rst
+route-8w,542222f*,eco,8,117157,131130,39.1,0.0,13.0,13,0,,runs/signoff-whole.rst

@@ -184,3 +184,24 @@ there before the ECO stage. The ECO stage's repair, run with ``scan_en``
 held at 0 by the functional constraints, reported no slew violation; run on
 the same database with ``scan_en`` freed, it found three and resized three
 cells.
+
+Run route-8w: the ECO stage with ``scan_en`` freed
+-------------------------------------------------
+
+Commit 2a33132 lifts the case analysis on ``scan_en`` for the ECO stage's
+slew and capacitance repair. Run route-8w took the route-8v build and reran
+the ECO, final and GDS stages with it, at four threads: three cells resized,
+among them the branch's driver ``rebuffer14162`` (``INVx1`` RVT to SLVT), no
+router marker, and the flow's slack as in route-8v. ``signoff run --only
+electrical,slack`` on that layout, with the electrical row still in
+signoff/pending::
+
+   FAIL  electrical   13 of 14 items passed, 900 s
+           fail pending/*: nothing fails under the pending row fetx:electrical: remove the row
+   OPEN  slack        36 of 39 items passed, 903 s
+           fail output_hold/func/SS: -0.029933 ns, lane2_data[55]; 532 of 575 endpoints miss
+           fail output_hold/func/TT: -0.014134 ns, lane2_data[55]; 532 of 575 endpoints miss
+           fail output_hold/func/FF: -0.006008 ns, lane2_data[55]; 353 of 575 endpoints miss
+
+The row is removed with the change. No whole sign-off run has been made of
+this layout; the whole run on record is that of route-8v.
