@@ -124,3 +124,14 @@ The project's scripts on the route-8v layout, in the clone:
      1    slow     636.9   586.5        24.1     -29.2
      2    slow     639.0   586.6        25.1     -30.2
      3    slow     627.1   595.9        14.9     -19.1
+
+Run at commit 2a33132
+---------------------
+
+``.ci/run`` from a clean clone at commit 2a33132 exited 0 after 26.6
+minutes on eight threads, with the same lines as route-8v (bench 18 of 18,
+coverage 6 of 6, mutants 2 of 2, the early run's placement, exceptions and
+constrained passing with sdc open, no router marker, no negative slack, scan
+chains and shift passing, the routed netlist equivalent to the RTL). Its
+final netlist is byte for byte that of run route-8w, which sign-off's
+electrical check passes (runs/signoff-whole.rst).
