@@ -32,9 +32,7 @@ foreach inst [$block getInsts] {
     set x1 [ord::dbu_to_microns [$box xMin]]
     set x0 [expr {$x1 - $pin_edge_strip}]
   }
-  foreach layer {M5} {
-    set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment $pin_edge_adjustment
-  }
+  set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer M5 -adjustment $pin_edge_adjustment
 }
 
 file mkdir $build_dir/groute
