@@ -100,5 +100,7 @@ set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
-# the chains carry no functional data, and each ends on a flop of whatever domain lies at its end
+# the chains carry no functional data. scan_in reaches only scan inputs, which the held scan_en
+# deselects, and each chain ends on a flop of whatever domain lies at its end
+set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
