@@ -11,11 +11,7 @@ read_spef $build_dir/route/fetx.spef
 # the fill comes out first, since it holds every free site
 remove_fillers
 global_route -start_incremental
-# with scan_en held at 0 by the functional constraints the repair reported no slew violation, and passed
-# over a scan_en branch that sign-off found 8.6 ps over the slew limit (route-8v); scan_en is freed for it
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 5
-set_case_analysis 0 [get_ports scan_en]
+repair_design_test_free -slew_margin 5
 # hold at the fast corner on extracted wires, missed by a few picoseconds on estimates
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -41,7 +41,7 @@ global_route -congestion_report_file $build_dir/groute/congestion.rpt -verbose
 # repair on routed wires, and route what the repair changed
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design_test_free
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

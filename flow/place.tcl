@@ -19,9 +19,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# test_mode and scan_en are held by case analysis, so they are freed for a port buffer and a buffer tree
+# test_mode and scan_en are held by case analysis, so they are freed for their port buffers
 unset_case_analysis [get_ports {test_mode scan_en}]
 buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # each lane pin is driven by register, inverter, xor and port buffer. data and forwarded clock get the same
 # cells, join the lane fence and are kept from repair, which would otherwise size or pad them apart
@@ -146,8 +147,7 @@ puts "place: scan_clk kept up to [join [lsort -unique $scan_clock_kept] {, }]"
 global_placement -timing_driven -skip_initial_place -density $place_density
 estimate_parasitics -placement
 
-repair_design
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+repair_design_test_free
 
 detailed_placement
 optimize_mirroring

@@ -32,6 +32,16 @@ proc read_constraints {} {
   }
 }
 
+# design repair with the test inputs free. the functional case analysis holds scan_en and test_mode
+# constant, and the repair then passes over slew and capacitance on their own trees (a scan_en branch
+# 8.6 ps over the slew limit at sign-off in route-8v)
+proc repair_design_test_free {args} {
+  set test_ports [get_ports {test_mode scan_en}]
+  unset_case_analysis $test_ports
+  repair_design {*}$args
+  set_case_analysis 0 $test_ports
+}
+
 proc write_stage {stage} {
   global build_dir
   file mkdir $build_dir/$stage
