@@ -26,6 +26,7 @@ TARGETS_BUILD ?= $(BUILD)/targets
 include scripts/targets.mk
 POWER_DIR ?= $(BUILD)/power
 include scripts/power.mk
+include scripts/views.mk
 
 .PHONY: all synth units units-run floorplan place cts scan_hold groute route eco final gds views signoff route-check route-check-selftest picture check-floorplan early model-test bench doc-picture ci clean FORCE
 
@@ -120,18 +121,6 @@ $(BUILD)/final/fetx.gds: $(BUILD)/final/fetx.odb $(BUILD)/final/klayout.lyt
 	GDS_ALLOW_EMPTY="fakeregfile.*" klayout -zz -rd design_name=fetx -rd in_def=$(BUILD)/final/fetx.def -rd in_files="$(CELL_GDS)" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/final/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/final/gds.log 2>&1
-
-# hand-off views: timing models one corner a session, the abstract, and the routed netlist,
-# parasitics, constraints and GDS beside them
-VIEW_DIR := $(BUILD)/views
-
-$(VIEW_DIR)/fetx_%.lib: $(BUILD)/final/fetx.odb flow/views.tcl
-	@mkdir -p $(@D)
-	VIEW_CORNER=$* $(PNR) -log $(VIEW_DIR)/views_$*.log flow/views.tcl
-
-views: $(VIEW_DIR)/fetx_slow.lib $(VIEW_DIR)/fetx_fast.lib $(BUILD)/final/fetx.gds
-	cp $(BUILD)/final/fetx.v $(BUILD)/final/fetx.spef $(BUILD)/final/fetx.gds $(VIEW_DIR)/
-	cp $(SDC_FILES) $(VIEW_DIR)/
 
 $(BUILD)/place/fetx.png: $(BUILD)/place/fetx.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash scripts/picture.tcl > $(BUILD)/place/picture.log 2>&1

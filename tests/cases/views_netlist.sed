@@ -1,0 +1,1 @@
+s/\<lane3_valid\>/lane3_ready/g
