@@ -171,7 +171,7 @@ proc remove_dead_drivers {net} {
   set driver [$net getFirstOutput]
   if {$driver ne "NULL"} {
     set inst [$driver getInst]
-    if {![regexp {^(BUF|TIE)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} {
       return
     }
     set inputs {}
@@ -186,4 +186,276 @@ proc remove_dead_drivers {net} {
     }
   }
   odb::dbNet_destroy $net
+}
+
+# the flops of a chain in shift order, through the buffers and inverters on its nets
+proc trace_scan_chain {chain} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set order {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" && [regexp {^SDF[HL]x} $master]} {
+        lappend order $inst
+        lappend nets [[$inst findITerm QN] getNet]
+      } elseif {$pin eq "A" && [regexp {^(BUF|INV)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $order
+}
+
+# the clock buffers and gates above a register, from its leaf up to the root mux
+proc clock_path {inst} {
+  set path {}
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set source [$driver getInst]
+    lappend path $source
+    if {[regexp {u_(core|phy|fab)_mux\.u_cell$} [string map {\\ {}} [$source getName]]]} {
+      break
+    }
+    if {[string match ICG* [[$source getMaster] getName]]} {
+      set net [[$source findITerm CLK] getNet]
+    } else {
+      set net [[$source findITerm A] getNet]
+    }
+  }
+  return $path
+}
+
+proc early_arrival {iterm} {
+  set pin [sta::find_pin [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_min_rise]
+}
+
+# flops in a nearest-neighbour walk from a point
+proc walk_scan_flops {flops x y} {
+  set places {}
+  foreach flop $flops {
+    lappend places [list $flop {*}[$flop getLocation]]
+  }
+  set order {}
+  while {[llength $places]} {
+    set best 0
+    set distance inf
+    set index 0
+    foreach place $places {
+      lassign $place flop fx fy
+      set step [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$step < $distance} {
+        set distance $step
+        set best $index
+      }
+      incr index
+    }
+    lassign [lindex $places $best] flop x y
+    set places [lreplace $places $best $best]
+    lappend order $flop
+  }
+  return $order
+}
+
+# each tree below its root mux, as parent, children, own flops and early arrival of every node
+proc map_clock_tree {flops} {
+  global scan_tree
+  array unset scan_tree
+  foreach flop $flops {
+    set scan_tree(early,$flop) [early_arrival [$flop findITerm CLK]]
+    set path [clock_path $flop]
+    lappend scan_tree(own,[lindex $path 0]) $flop
+    set scan_tree(top) [lindex $path end]
+    foreach child [lrange $path 0 end-1] parent [lrange $path 1 end] {
+      if {[info exists scan_tree(parent,$child)]} {
+        break
+      }
+      set scan_tree(parent,$child) $parent
+      lappend scan_tree(children,$parent) $child
+    }
+    foreach node $path {
+      if {![info exists scan_tree(early,$node)]} {
+        set output [expr {[string match ICG* [[$node getMaster] getName]] ? "GCLK" : "Y"}]
+        set scan_tree(early,$node) [early_arrival [$node findITerm $output]]
+      }
+    }
+  }
+}
+
+# latest late and earliest early arrival of the flops below a node, and the flops
+proc clock_subtree {node late_ratio} {
+  global scan_tree
+  if {[info exists scan_tree(span,$node)]} {
+    return $scan_tree(span,$node)
+  }
+  set late -inf
+  set early inf
+  set flops {}
+  if {[info exists scan_tree(own,$node)]} {
+    foreach flop $scan_tree(own,$node) {
+      set late [expr {max($late, $late_ratio * $scan_tree(early,$flop))}]
+      set early [expr {min($early, $scan_tree(early,$flop))}]
+      lappend flops $flop
+    }
+  }
+  if {[info exists scan_tree(children,$node)]} {
+    foreach child $scan_tree(children,$node) {
+      lassign [clock_subtree $child $late_ratio] child_late child_early child_flops
+      set late [expr {max($late, $child_late)}]
+      set early [expr {min($early, $child_early)}]
+      lappend flops {*}$child_flops
+    }
+  }
+  set scan_tree(span,$node) [list $late $early $flops]
+  return $scan_tree(span,$node)
+}
+
+# a subtree whose worst hop stays within the budget is walked by location alone. otherwise its own
+# flops come first and its children follow, the latest first
+proc walk_clock_subtree {node late_ratio budget} {
+  global scan_tree
+  lassign [clock_subtree $node $late_ratio] late early flops
+  set node_early $scan_tree(early,$node)
+  set worst [expr {($late - $late_ratio * $node_early) - ($early - $node_early)}]
+  if {$node ne $scan_tree(top) && $worst <= $budget} {
+    set order [walk_scan_flops $flops {*}$scan_tree(position)]
+  } else {
+    set order {}
+    if {[info exists scan_tree(own,$node)]} {
+      set order [walk_scan_flops $scan_tree(own,$node) {*}$scan_tree(position)]
+    }
+    set children {}
+    if {[info exists scan_tree(children,$node)]} {
+      foreach child $scan_tree(children,$node) {
+        lassign [clock_subtree $child $late_ratio] child_late child_early
+        lappend children [list $child [expr {$child_late + $child_early}]]
+      }
+    }
+    foreach child [lsort -real -decreasing -index 1 $children] {
+      if {[llength $order]} {
+        set scan_tree(position) [[lindex $order end] getLocation]
+      }
+      lappend order {*}[walk_clock_subtree [lindex $child 0] $late_ratio $budget]
+    }
+  }
+  if {[llength $order]} {
+    set scan_tree(position) [[lindex $order end] getLocation]
+  }
+  return $order
+}
+
+# hold in shift mode is lost where a hop's capture clock trails its launch clock, and the fast corner's
+# derates count against every branch that the two do not share. so after the trees are built each
+# chain keeps its flops and its last flop, and walks each tree so that a hop leaves the trees' shared
+# branches only towards earlier clocks
+proc order_scan_chains {} {
+  global scan_chains scan_root_order scan_tree
+  set block [ord::get_db_block]
+  # on these trees the late arrival at the fast corner runs about 17% above the early one, derates
+  # and slews together, and a hop loses up to 8 ps of hold to skew before it misses the margin
+  set late_ratio 1.17
+  set skew_budget 8
+  set before 0
+  set after 0
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set flops [trace_scan_chain $chain]
+    set last [lindex $flops end]
+
+    # falling-edge flops lead in their old order, the rest follow root by root
+    set falling {}
+    foreach root $scan_root_order {
+      dict set rising $root {}
+    }
+    foreach flop [lrange $flops 0 end-1] {
+      if {[string match SDFL* [[$flop getMaster] getName]]} {
+        lappend falling $flop
+      } else {
+        dict lappend rising [clock_root $flop] $flop
+      }
+    }
+    set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set feed $port_net
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set feed [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    set order $falling
+    foreach root $scan_root_order {
+      set group [dict get $rising $root]
+      if {![llength $group]} {
+        continue
+      }
+      map_clock_tree $group
+      if {[llength $order]} {
+        set scan_tree(position) [[lindex $order end] getLocation]
+      } else {
+        set scan_tree(position) [[[$feed getFirstOutput] getInst] getLocation]
+      }
+      lappend order {*}[walk_clock_subtree $scan_tree(top) $late_ratio $skew_budget]
+    }
+    lappend order $last
+    if {[llength $order] != [llength $flops]} {
+      error "scan: chain $chain has [llength $flops] flops, its new order [llength $order]"
+    }
+
+    # new scan inputs first, then the nets left without a load
+    set stale {}
+    foreach flop $order {
+      set scan_input [$flop findITerm SI]
+      set old [$scan_input getNet]
+      # the lane launch registers are kept, but their scan inputs lie off the lane path
+      if {$old ne $feed} {
+        set kept [$flop isDoNotTouch]
+        $flop setDoNotTouch 0
+        $scan_input disconnect
+        $scan_input connect $feed
+        $flop setDoNotTouch $kept
+        lappend stale [$old getName]
+      }
+      set feed [[$flop findITerm QN] getNet]
+
+      # a lane launch register reaches the next flop through its own scan buffer
+      foreach iterm [$feed getITerms] {
+        if {[$iterm isInputSignal] && [string match lane*_launch_si_* [[$iterm getInst] getName]]} {
+          set feed [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+      if {[$feed isDoNotTouch] && $flop ne $last} {
+        error "scan: [$flop getName] drives a kept net and has no scan buffer"
+      }
+    }
+    foreach name [lsort -unique $stale] {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} {
+        remove_dead_drivers $net
+      }
+    }
+    set before [expr {$before + [chain_length $flops]}]
+    set after [expr {$after + [chain_length $order]}]
+  }
+  puts [format "scan: chains ordered by clock tree, hops %.0f um before and %.0f um after" \
+    [ord::dbu_to_microns $before] [ord::dbu_to_microns $after]]
+}
+
+proc chain_length {flops} {
+  set length 0
+  foreach from [lrange $flops 0 end-1] to [lrange $flops 1 end] {
+    lassign [$from getLocation] x0 y0
+    lassign [$to getLocation] x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
 }
