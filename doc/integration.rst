@@ -203,36 +203,170 @@ route-8p (an estimate: the macro has a typical-only model).
 Hand-off views
 --------------
 
+``make views`` writes the views of ``fetx`` from the final database to
+``build/fetx/views``. The Liberty models and the abstract are generated files
+and are rebuilt whenever the final layout or the constraints change.
+
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
+     - Read by
      - Content
    * - GDS
-     - final layout of ``fetx``
+     - ``fetx.gds``
+     - chip assembly, KLayout
+     - final layout, without the layout of ``fakeregfile_128x64``
    * - LEF
-     - abstract with pins, obstructions up to M7 and the block outline
+     - ``fetx.lef``
+     - the chip's place and route
+     - abstract of the block, see below
    * - Liberty
-     - timing model of the block ports, one per corner (SS and FF)
-   * - Verilog netlist
-     - final netlist with scan chains stitched
+     - ``fetx_slow.lib``, ``fetx_typical.lib``, ``fetx_fast.lib``
+     - the chip's timer (OpenSTA, OpenROAD)
+     - timing model of the ports at SS (0.63 V, 100 C), TT (0.70 V, 25 C)
+       and FF (0.77 V, 0 C)
+   * - Verilog
+     - ``fetx.v``
+     - simulation, equivalence, timing of the flat block
+     - routed netlist with the scan chains stitched
    * - SPEF
-     - extracted parasitics
+     - ``fetx.spef``
+     - timing of the flat block
+     - parasitics of the final layout, for all three corners
    * - SDC
-     - constraints per mode: functional (``constraints/fetx_func.sdc``) and
-       scan shift (``constraints/fetx_shift.sdc``)
+     - ``fetx_func.sdc``, ``fetx_shift.sdc``, ``fetx_ports.sdc``
+     - timing of the flat block
+     - the constraints of both modes as the block was signed off
 
 The views of ``fakeregfile_128x64`` come from the ASAP7 platform and are not
 part of the hand-off.
 
-``make views`` writes them to ``build/fetx/views``. Each Liberty model is
-written in a session that loads its corner alone, because with both corners
-loaded the fast model takes the slow corner's clock-to-output. ASAP7 has one
-set of extraction rules, so one SPEF serves both corners. The models are
-written from the functional constraints, which drive every input, the
-clock ports too, with ``BUFx4_ASAP7_75t_R``, so the clock port's driver delay
-is counted into every arc of the model, and a top that drives the clock
-itself counts it twice. The constraints use ``at_mean_arrival``, a procedure of
-the sign-off tool (``/opt/signoff/sdc.tcl``), to place port budgets at the
-mean clock arrival; a tool without it needs the equivalent
-``-reference_pin`` settings.
+Abstract
+~~~~~~~~
+
+The abstract has the die size of 238.302 x 199.530 um. The 1238 signal pins
+are on M4 on the west and east edges (1102) and on M5 on the north and south
+edges (136). ``VDD`` (USE POWER) and ``VSS`` (USE GROUND) are pins of 23
+stripes each on M9. M1 to M7 are closed over the whole die. On M8 only the
+stripes of the supply mesh are obstructions, so the chip can route over the
+block on M8 between them and on M9 between the supply pins.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session that loads its own corner alone, because
+with several corners loaded the fast model takes the slow corner's
+clock-to-output delays. The models are written from a copy of the functional
+constraints in ``views/model_constraints``, in which the clock ports have no
+driving cell. With the ``BUFx4_ASAP7_75t_R`` of the signed-off constraints on
+a clock port, the model counts that driver's delay (about 25 ps) into every
+arc of the clock, and a top that drives the clock itself counts it twice. The
+data inputs keep their driving cell, which the model does not count, because
+its input checks start at the pin.
+
+The models carry the constraints' derates (0.95 and 1.05 on cells and nets,
+0.90 and 1.10 on the macros), so the top must not derate the block again.
+Clock uncertainty is left to the top. The insertion delay of each clock tree
+is given as its clock tree path, so the top must time the block with
+propagated clocks. The functional mode alone is modelled. The model writer
+drops path exceptions given with ``-to``, so the checks toward ``scan_out``
+are tighter than the constraints make them.
+
+ASAP7 has one set of extraction rules, so the one SPEF of the flow serves the
+slow, typical and fast corners alike.
+
+Constraints
+~~~~~~~~~~~
+
+The SDC files are handed over as they are. ``fetx_func.sdc`` and
+``fetx_shift.sdc`` source ``fetx_ports.sdc`` from their own folder and
+``/opt/signoff/sdc.tcl`` by its full path. That file provides
+``at_mean_arrival``, which sets each port budget against the clock pin of the
+register nearest the mean arrival of its clock in the layout
+(``-reference_pin``). A tool that reads the constraints needs that file at
+that path. It works in OpenROAD and OpenSTA, with one corner or several.
+Without it, each ``at_mean_arrival`` must be replaced by ``-clock`` and
+``-reference_pin`` with a register clock pin of that clock. The pin is chosen
+from the tool's own timing of the layout, so two timers can choose different
+pins.
+
+Read-back checks
+~~~~~~~~~~~~~~~~
+
+``make views-check`` reads the views back, and ``make views-selftest`` shows
+each check failing on bad inputs. To build and check the views of a copied
+build whose earlier stages are absent, name its final database with
+``-o``, for example ``make BUILD=DIR -o DIR/final/fetx.odb views views-check``,
+because make would otherwise rebuild every stage before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Reads
+     - Compares
+   * - abstract
+     - the abstract and the routed netlist in OpenROAD, the final DEF beside
+       them
+     - die size, pin names and directions of the abstract and of the
+       netlist, pin shapes and layers, use and shapes of ``VDD`` and ``VSS``,
+       obstructions up to M8
+   * - timing, one per corner
+     - the flat design from the final database with the model constraints,
+       the corner's libraries and the SPEF, and the model in OpenROAD inside
+       a top of its own ports
+     - the figures below, model against flat design
+
+Both sides of the timing check use the same drivers and loads, with clock
+uncertainty taken out and the clocks propagated, and the model is read with
+no derates of its own. The figures are taken for rising and falling data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Ports
+   * - latest external arrival that meets setup, earliest that meets hold
+     - ``mac_*`` inputs against ``core_clk``, ``ahb_*`` inputs against
+       ``fab_clk``
+   * - early and late arrival at the pin
+     - ``mac_ready``, ``mac_pause``, ``ahb_*`` outputs, ``lane<n>_data``,
+       ``lane<n>_valid``
+   * - early and late latency of the forwarded clock
+     - ``lane<n>_clk`` from the falling edge of ``phy_tx_clk``
+   * - earliest and latest data less forwarded clock at the pins
+     - each lane
+
+A figure passes within 2 ps. The model's tables are interpolated over slew
+and load, and the top drives the model's pins through their lumped
+capacitance rather than the routed net. On the final layout of route-8w the
+largest difference was 1.03 ps (``mac_*`` setup at TT and FF), and at the
+lane pins 0.6 ps. A model written with a driver on the clock ports is off by
+about 25 ps and fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Largest difference (ps)
+     - Lane 0 data less forwarded clock, flat and model (ps)
+   * - SS
+     - 0.98
+     - -86.5 to 41.0, -87.1 to 41.4
+   * - TT
+     - 1.03
+     - -64.8 to 31.3, -65.1 to 31.6
+   * - FF
+     - 1.03
+     - -54.4 to 26.5, -54.8 to 27.0
+
+These checks leave out the GDS, which is not read back, and the SPEF, which
+enters the flat timing but is compared with nothing. The flat figures come
+from the router's timer, which also wrote the models, so an error common to
+both is not found. OpenROAD's own timing of the flat design from the DEF
+places the port budgets up to about 10 ps apart from it (the reference latency
+of ``mac_valid`` at SS is 300.6 ps in OpenROAD and 290.1 ps in the router).
+Reset, scan and test ports, the shift mode, the minimum period and pulse width
+arcs, and antenna data of the abstract are not checked.
