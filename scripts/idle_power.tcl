@@ -23,6 +23,8 @@ proc capture {command} {
   return $text
 }
 
+source [file join [file dirname [file normalize [info script]]] power_breakdown.tcl]
+
 set step_start [clock seconds]
 proc step_done {name} {
   global step_start
@@ -58,6 +60,9 @@ if {[llength $macros] != 16} {
   fail "[llength $macros] fakeregfile_128x64 macros found, 16 expected"
 }
 
+set cells [classify_cells $::env(POWER_UNITS)]
+step_done "units and clocks"
+
 # window length from the activity file's header
 proc window_ns {file} {
   set stream [open $file]
@@ -72,7 +77,7 @@ proc window_ns {file} {
 
 # power of one activity file, standard cells only
 proc measure {run file} {
-  global min_annotated macros
+  global min_annotated macros cells
   puts [format "%-9s run %s, window %.1f ns" $run $::env(POWER_[string toupper $run]_RUN) [window_ns $file]]
   set read_log [capture {read_saif -scope $::env(POWER_SCOPE) $file}]
   if {![regexp {Annotated (\d+) pin activities} $read_log -> annotated]} {
@@ -134,6 +139,8 @@ proc measure {run file} {
   foreach group {Sequential Combinational Clock Macro} {
     dict set result $group [dict get $groups $group total]
   }
+  dict set result breakdown [break_down $run $cells $groups \
+    [file join $::env(POWER_REPORT_DIR) $run-cells.txt]]
   return $result
 }
 
@@ -161,6 +168,8 @@ foreach run {idle workload} {
     [expr {1e3 * [dict get $values Clock]}] [expr {1e3 * [dict get $values Macro]}]]
 }
 puts ""
+print_breakdown unit [dict get $idle breakdown] [dict get $workload breakdown]
+print_breakdown clock [dict get $idle breakdown] [dict get $workload breakdown]
 
 if {[dict get $workload total] <= 0} {
   fail "workload power is zero"

@@ -10,11 +10,17 @@ POWER_THREADS ?= 4
 OPENROAD ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
 
-# window in core cycles after the lanes lock, inside the 9000 quiet cycles of the idle test
+# window in core cycles after the lanes lock. at OH_PERIOD 1023 each lane sends an overhead block
+# every 1023 rounds of 12.8 ns, or 17,680 core cycles, so the window is one such period and holds
+# the first of them after the lock (near cycle 17,500). the alignment-marker gap, 10 lane cycles in
+# 163,840, comes only every 283,000 core cycles or so and is left out, which overstates the lanes'
+# power by less than 0.01%
 POWER_SETTLE ?= 3000
-POWER_WINDOW ?= 4000
+POWER_WINDOW ?= 17680
 POWER_STOP = $(shell expr $(POWER_SETTLE) + $(POWER_WINDOW))
-POWER_TESTS = idle workload
+POWER_IDLE_TEST = idle_standard
+POWER_WORKLOAD_TEST = workload
+POWER_TESTS = $(POWER_IDLE_TEST) $(POWER_WORKLOAD_TEST)
 POWER_SCOPE = fetx_power_tb/bench/dut
 POWER_SEED ?= 1
 POWER_SIM_SECONDS ?= 1200
@@ -25,6 +31,8 @@ POWER_RUN = $(POWER_DIR)/$(POWER_STAGE)
 POWER_SIM = $(POWER_RUN)/sim/fetx_power
 POWER_BENCH = rtl/fetx_pkg.sv tb/fakeregfile_128x64.sv tb/fetx_tb_pkg.sv tb/fetx_tb.sv tb/fetx_power_tb.sv
 POWER_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+POWER_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+POWER_LEFS = $(foreach vt,R L SL,$(POWER_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(POWER_LEF_DIR)/fakeregfile_128x64.lef
 POWER_LIBERTY = $(foreach vt,RVT LVT SLVT,$(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(POWER_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
 
 .PHONY: idle-power idle-power-selftest idle-power-inputs
@@ -92,24 +100,33 @@ $(POWER_RUN)/%.saif: $(POWER_RUN)/runs.done scripts/power_activity.py
 	  --start $(POWER_RUN)/runs/$*-start.saif --end $(POWER_RUN)/runs/$*-end.saif \
 	  --source-scope $(POWER_SCOPE) --scope $(POWER_SCOPE) --output $@
 
+# the netlist is flat, so logic without an RTL name is given the unit it feeds
+$(POWER_RUN)/units.txt: $(POWER_RUN)/layout.done scripts/power_units.py scripts/power_activity.py
+	python3 scripts/power_units.py --netlist $(POWER_RUN)/fetx.v $(addprefix --lef ,$(POWER_LEFS)) --output $@
+
 POWER_SPAN = core cycles $(POWER_SETTLE) to $(POWER_STOP) after the lanes lock
-POWER_RUN_NAMES = POWER_IDLE_RUN="test=idle seed=$(POWER_SEED), $(POWER_SPAN)" \
-  POWER_WORKLOAD_RUN="test=workload seed=$(POWER_SEED), $(POWER_SPAN)"
+POWER_RUN_NAMES = POWER_IDLE_RUN="test=$(POWER_IDLE_TEST) seed=$(POWER_SEED), $(POWER_SPAN)" \
+  POWER_WORKLOAD_RUN="test=$(POWER_WORKLOAD_TEST) seed=$(POWER_SEED), $(POWER_SPAN)"
 
 POWER_ENV = $(POWER_RUN_NAMES) POWER_CORNER=$(POWER_CORNER) POWER_LIMIT=$(POWER_LIMIT) POWER_MIN_ANNOTATED=$(POWER_MIN_ANNOTATED) \
   POWER_THREADS=$(POWER_THREADS) POWER_CLOCK_TREE=$(POWER_CLOCK_TREE) \
   POWER_SCOPE=$(POWER_SCOPE) FLOW_HOME=$(FLOW_HOME)
 
 # the kit's Liberty warns of timing groups on output ports (STA-1212), which are left out of the listing
-idle-power: idle-power-inputs $(POWER_RUN)/idle.saif $(POWER_RUN)/workload.saif
-	@$(POWER_ENV) POWER_DEF=$(POWER_RUN)/fetx.def POWER_SPEF=$(if $(POWER_SPEF),$(POWER_RUN)/fetx.spef) POWER_IDLE_ACTIVITY=$(POWER_RUN)/idle.saif \
-	  POWER_WORKLOAD_ACTIVITY=$(POWER_RUN)/workload.saif \
+idle-power: idle-power-inputs $(POWER_RUN)/$(POWER_IDLE_TEST).saif $(POWER_RUN)/$(POWER_WORKLOAD_TEST).saif $(POWER_RUN)/units.txt
+	@$(POWER_ENV) POWER_DEF=$(POWER_RUN)/fetx.def POWER_SPEF=$(if $(POWER_SPEF),$(POWER_RUN)/fetx.spef) POWER_UNITS=$(POWER_RUN)/units.txt POWER_REPORT_DIR=$(POWER_RUN) \
+	  POWER_IDLE_ACTIVITY=$(POWER_RUN)/$(POWER_IDLE_TEST).saif POWER_WORKLOAD_ACTIVITY=$(POWER_RUN)/$(POWER_WORKLOAD_TEST).saif \
 	  $(OPENROAD) -exit -no_splash -threads $(POWER_THREADS) scripts/idle_power.tcl > $(POWER_RUN)/power.log 2>&1; \
 	status=$$?; grep -v '^\[INFO\|^\[WARNING STA-1212\]' $(POWER_RUN)/power.log; \
 	[ $$status -eq 0 ] || { grep -q '^FAIL' $(POWER_RUN)/power.log || echo "FAIL: power analysis exited with $$status"; exit 1; }
 
-# both bad inputs must be refused: a cut-off activity file, and activity under another scope
-idle-power-selftest: idle-power-inputs
+$(POWER_DIR)/selftest/units.txt: $(POWER_NETLIST) scripts/power_units.py scripts/power_activity.py
+	@mkdir -p $(@D)
+	python3 scripts/power_units.py --netlist $(POWER_NETLIST) $(addprefix --lef ,$(POWER_LEFS)) --output $@
+
+# every bad input must be refused: a cut-off activity file, activity under another scope, and a
+# unit map that leaves out cells
+idle-power-selftest: idle-power-inputs $(POWER_DIR)/selftest/units.txt
 	@mkdir -p $(POWER_DIR)/selftest
 	@python3 scripts/power_activity.py --netlist $(POWER_NETLIST) \
 	  --start tests/cases/power_truncated.saif --end tests/cases/power_truncated.saif \
@@ -119,10 +136,19 @@ idle-power-selftest: idle-power-inputs
 	[ $$status -ne 0 ] && grep -q '^FAIL' $(POWER_DIR)/selftest/truncated.log \
 	  || { echo "FAIL: a truncated activity file was accepted"; exit 1; }
 	@$(POWER_ENV) POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_IDLE_ACTIVITY=tests/cases/power_wrong_scope.saif \
+	  POWER_UNITS=$(POWER_DIR)/selftest/units.txt POWER_REPORT_DIR=$(POWER_DIR)/selftest \
 	  POWER_WORKLOAD_ACTIVITY=tests/cases/power_wrong_scope.saif \
 	  $(OPENROAD) -exit -no_splash -threads $(POWER_THREADS) scripts/idle_power.tcl \
 	  > $(POWER_DIR)/selftest/wrong_scope.log 2>&1; \
 	status=$$?; grep '^FAIL\|activity on' $(POWER_DIR)/selftest/wrong_scope.log; \
 	[ $$status -ne 0 ] && grep -q '^FAIL.*activity covers' $(POWER_DIR)/selftest/wrong_scope.log \
 	  || { echo "FAIL: activity under the wrong scope was accepted"; exit 1; }
-	@echo "PASS: both bad activity inputs were refused"
+	@$(POWER_ENV) POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_IDLE_ACTIVITY=tests/cases/power_wrong_scope.saif \
+	  POWER_WORKLOAD_ACTIVITY=tests/cases/power_wrong_scope.saif \
+	  POWER_UNITS=tests/cases/power_units_partial.txt POWER_REPORT_DIR=$(POWER_DIR)/selftest \
+	  $(OPENROAD) -exit -no_splash -threads $(POWER_THREADS) scripts/idle_power.tcl \
+	  > $(POWER_DIR)/selftest/partial_units.log 2>&1; \
+	status=$$?; grep '^FAIL' $(POWER_DIR)/selftest/partial_units.log; \
+	[ $$status -ne 0 ] && grep -q '^FAIL.*not in the unit map' $(POWER_DIR)/selftest/partial_units.log \
+	  || { echo "FAIL: a unit map without every cell was accepted"; exit 1; }
+	@echo "PASS: every bad activity and unit input was refused"

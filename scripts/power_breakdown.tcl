@@ -1,0 +1,146 @@
+proc clock_name {clocks} {
+  set names [lsort -unique [lmap clock $clocks {get_name $clock}]]
+  switch [llength $names] {
+    0 {return "no clock"}
+    1 {return [lindex $names 0]}
+    default {return "several clocks"}
+  }
+}
+
+# unit, kind and clock of every standard cell. the kinds follow the groups of report_power: a
+# cell whose every output is clock network is clock, else a register if it holds a flop or latch.
+# a register goes with the clock at its clock pin, a clock cell with the clock it drives, and
+# logic with the clocks that launch the data at its outputs
+proc classify_cells {units_file} {
+  if {[catch {open $units_file} stream]} {
+    fail "no unit map: $stream"
+  }
+  set units [dict create]
+  while {[gets $stream line] >= 0} {
+    set space [string first " " $line]
+    if {$space < 1} {
+      fail "unparsed line in $units_file: '$line'"
+    }
+    dict set units [string range $line 0 [expr {$space - 1}]] [string range $line [expr {$space + 1}] end]
+  }
+  close $stream
+
+  set registers [dict create]
+  foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] 1
+  }
+
+  set cells {}
+  foreach cell [get_cells *] {
+    if {[$cell liberty_cell] eq "" || [get_property $cell is_memory] || [get_property $cell is_macro]} {
+      continue
+    }
+    set name [get_full_name $cell]
+    set plain [string map {\\ ""} $name]
+    if {![dict exists $units $plain]} {
+      fail "$plain is not in the unit map"
+    }
+    set outputs {}
+    set clock_pin ""
+    set clock_network 1
+    set pins [$cell pin_iterator]
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      if {[$pin is_driver]} {
+        lappend outputs $pin
+        if {![sta::is_clock $pin]} {
+          set clock_network 0
+        }
+      } elseif {[sta::is_clock $pin]} {
+        set clock_pin $pin
+      }
+    }
+    $pins finish
+
+    if {$clock_network} {
+      set kind clock
+      set clocks {}
+      foreach pin $outputs {
+        lappend clocks {*}[get_property $pin clocks]
+      }
+    } elseif {[dict exists $registers $name]} {
+      set kind register
+      set clocks [expr {$clock_pin eq "" ? {} : [get_property $clock_pin clocks]}]
+    } else {
+      set kind combinational
+      set clocks {}
+      foreach pin $outputs {
+        lappend clocks {*}[get_property $pin clock_domains]
+      }
+    }
+    lappend cells [list $cell [dict get $units $plain] $kind [clock_name $clocks]]
+  }
+  return $cells
+}
+
+# power of every classified cell under the activity read last, summed by unit and by clock. the
+# sums of the three kinds must meet the groups of report_power
+proc break_down {run cells groups listing} {
+  set scene [sta::cmd_scene]
+  set sums [dict create]
+  set stream [open $listing w]
+  foreach entry $cells {
+    lassign $entry cell unit kind clock
+    set power [lindex [sta::instance_power $cell $scene] 3]
+    puts $stream [format "%s %s %s %s %.6e" [get_full_name $cell] [string map {" " _} $unit] $kind \
+      [string map {" " _} $clock] $power]
+    foreach key [list [list kind $kind] [list unit $unit $kind] [list clock $clock $kind]] {
+      if {![dict exists $sums $key]} {
+        dict set sums $key 0.0
+      }
+      dict set sums $key [expr {[dict get $sums $key] + $power}]
+    }
+  }
+  close $stream
+
+  foreach {kind group} {register Sequential combinational Combinational clock Clock} {
+    set sum [expr {[dict exists $sums [list kind $kind]] ? [dict get $sums [list kind $kind]] : 0.0}]
+    set expected [dict get $groups $group total]
+    if {abs($sum - $expected) > 1e-3 * $expected + 1e-9} {
+      fail [format "%s: %s cells sum to %.6f mW, report_power gives %.6f mW for %s" $run $kind \
+        [expr {1e3 * $sum}] [expr {1e3 * $expected}] $group]
+    }
+  }
+  return $sums
+}
+
+proc print_breakdown {by idle workload} {
+  set names {}
+  foreach sums [list $idle $workload] {
+    foreach key [dict keys $sums] {
+      if {[lindex $key 0] eq $by} {
+        lappend names [lindex $key 1]
+      }
+    }
+  }
+  set rows {}
+  foreach name [lsort -unique $names] {
+    set row [list $name]
+    foreach sums [list $idle $workload] {
+      set total 0.0
+      foreach kind {register combinational clock} {
+        set key [list $by $name $kind]
+        set value [expr {[dict exists $sums $key] ? 1e3 * [dict get $sums $key] : 0.0}]
+        lappend row $value
+        set total [expr {$total + $value}]
+      }
+      lappend row $total
+    }
+    lappend rows $row
+  }
+
+  puts [format "%-26s %32s   %32s" "by $by, mW" "idle" "workload"]
+  puts [format "%-26s %8s %8s %8s %8s   %8s %8s %8s %8s" "" register logic clock total register logic clock total]
+  set sums [lrepeat 8 0.0]
+  foreach row [lsort -decreasing -real -index 4 $rows] {
+    puts [format "%-26s %8.3f %8.3f %8.3f %8.3f   %8.3f %8.3f %8.3f %8.3f" {*}$row]
+    set sums [lmap sum $sums value [lrange $row 1 end] {expr {$sum + $value}}]
+  }
+  puts [format "%-26s %8.3f %8.3f %8.3f %8.3f   %8.3f %8.3f %8.3f %8.3f" total {*}$sums]
+  puts ""
+}
