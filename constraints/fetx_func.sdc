@@ -5,6 +5,10 @@ set_case_analysis 0 [get_ports test_mode]
 # functional mode, the scan flops take their data inputs
 set_case_analysis 0 [get_ports scan_en]
 
+# scan_clk is held low in functional mode. its level also picks the timing arc of each root mux's and-or
+# cell, and left free it lets the timer mix those arcs between the early and the late path of one clock
+set_case_analysis 0 [get_ports scan_clk]
+
 # core_clk
 create_clock -name core_clk -period 740.7 [get_ports core_clk]
 set_clock_uncertainty -setup 22 [get_clocks core_clk]
