@@ -7,23 +7,22 @@ read_sdc constraints/fetx_func.sdc
 source $flow_dir/scan.tcl
 swap_scan_flops
 
-# core from the cell and macro area at the target utilization once placed, wider than tall
+# the outline is frozen with the RTL. it was sized from the trial synthesis's cell and macro area for 62%
+# once placed and 1.2:1, and later netlists must fit it, so the area is only reported
 set block [ord::get_db_block]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set core_area [expr {$cell_area * $place_growth / $core_utilization}]
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
 set core_x0 $core_margin
 set core_y0 $core_margin
 set core_x1 [expr {$core_margin + $core_width}]
 set core_y1 [expr {$core_margin + $core_height}]
 set die_width [expr {$core_x1 + $core_margin}]
 set die_height [expr {$core_y1 + $core_margin}]
-puts [format "floorplan: cells and macros %.0f um2, core %.3f x %.3f um" $cell_area $core_width $core_height]
+puts [format "floorplan: cells and macros %.0f um2, core %.3f x %.3f um, %.1f%% before placement" \
+  $cell_area $core_width $core_height [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

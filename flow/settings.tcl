@@ -1,7 +1,8 @@
 # floorplan
 set core_utilization 0.62
-set place_growth 1.04
 set core_aspect 1.2
+set core_width 233.982
+set core_height 195.210
 set core_margin 2.16
 set site_width 0.054
 set row_height 0.27
