@@ -55,7 +55,7 @@ FLOW_COMMON := flow/setup.tcl flow/libraries.tcl flow/settings.tcl $(SDC_FILES)
 $(HASH_DIR)/synth.sha: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES)
 $(HASH_DIR)/floorplan.sha: $(SYNTH_DIR)/fetx.v $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 $(HASH_DIR)/place.sha: $(BUILD)/floorplan/fetx.odb $(FLOW_COMMON) flow/place.tcl flow/scan.tcl
-$(HASH_DIR)/cts.sha: $(BUILD)/place/fetx.odb $(FLOW_COMMON) flow/cts.tcl $(wildcard $(FLOW_HOOKS)/cts_*.tcl $(FLOW_HOOKS)/repair_*.tcl)
+$(HASH_DIR)/cts.sha: $(BUILD)/place/fetx.odb $(FLOW_COMMON) flow/cts.tcl flow/clock_lanes.tcl $(wildcard $(FLOW_HOOKS)/cts_*.tcl $(FLOW_HOOKS)/repair_*.tcl)
 $(HASH_DIR)/scan_hold.sha: $(BUILD)/cts/fetx.odb $(FLOW_COMMON) flow/scan_hold.tcl flow/scan.tcl $(wildcard $(FLOW_HOOKS)/repair_*.tcl)
 $(HASH_DIR)/groute.sha: $(BUILD)/scan_hold/fetx.odb $(FLOW_COMMON) flow/groute.tcl $(wildcard $(FLOW_HOOKS)/repair_*.tcl)
 $(HASH_DIR)/route.sha: $(BUILD)/groute/fetx.odb $(FLOW_COMMON) flow/route.tcl $(wildcard $(FLOW_HOOKS)/route_*.tcl)

@@ -14,6 +14,7 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   {*}$tool_cts_options
+source $flow_dir/clock_lanes.tcl
 
 # port budgets count from the built tree from here on
 set ::clock_tree_built 1

@@ -57,6 +57,10 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_cluster_size 24
 set clock_cluster_diameter 40
+# launch trees, two half-column buffers under a centre buffer, west of each launch fence
+set lane_centre_buffer BUFx16f_ASAP7_75t_SL
+set lane_spine_buffer BUFx16f_ASAP7_75t_SL
+set lane_spine_offset 0.54
 set cts_setup_margin 20
 set setup_margin 5
 set hold_margin 5
