@@ -25,17 +25,23 @@ buffer_ports -inputs -outputs
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # each lane pin is driven by register, inverter, xor and port buffer. data and forwarded clock get the same
-# cells, join the lane fence and are kept from repair, which would otherwise size or pad them apart
-set launch_masters {SDFH SDFHx2_ASAP7_75t_L SDFL SDFLx2_ASAP7_75t_L INV INVx2_ASAP7_75t_L XOR XOR2x2_ASAP7_75t_R BUF BUFx4_ASAP7_75t_L}
+# kinds of cell, join the lane fence and are kept from repair, which would otherwise size or pad them apart.
+# the forwarded clock's cells are SLVT and the data's LVT, which puts the clock's rising edge mid-way
+# between data changes at both corners: the falling tree edge and the falling-edge toggle leave it
+# about 24 ps late at SS and 16 ps at FF when both are SLVT (route-9b)
+set data_masters {SDFH SDFHx2_ASAP7_75t_L SDFL SDFLx2_ASAP7_75t_L INV INVx2_ASAP7_75t_L XOR XOR2x2_ASAP7_75t_L BUF BUFx4_ASAP7_75t_L}
+set clock_masters {SDFH SDFHx2_ASAP7_75t_SL SDFL SDFLx2_ASAP7_75t_SL INV INVx2_ASAP7_75t_SL XOR XOR2x2_ASAP7_75t_SL BUF BUFx4_ASAP7_75t_SL}
 set launch_nets {}
 set launch_insts {}
 foreach lane {0 1 2 3} {
   set group [$block findGroup lane${lane}_launch]
   set launch_cells {}
+  set clock_cells {}
   foreach port [$block getBTerms] {
     if {![string match lane${lane}_* [$port getName]]} {
       continue
     }
+    set clock_port [expr {[$port getName] eq "lane${lane}_clk"}]
     set nets [list [$port getNet]]
     while {[llength $nets]} {
       set nets [lassign $nets net]
@@ -50,6 +56,9 @@ foreach lane {0 1 2 3} {
       }
       lappend launch_nets $net
       lappend launch_cells $driver
+      if {$clock_port} {
+        lappend clock_cells $driver
+      }
       if {[regexp {^SDF[HL]} [[$driver getMaster] getName]]} {
         continue
       }
@@ -62,7 +71,8 @@ foreach lane {0 1 2 3} {
   }
   foreach inst [lsort -unique $launch_cells] {
     regexp {^([A-Z]+)} [[$inst getMaster] getName] -> kind
-    $inst swapMaster [[ord::get_db] findMaster [dict get $launch_masters [string range $kind 0 3]]]
+    set masters [expr {$inst in $clock_cells ? $clock_masters : $data_masters}]
+    $inst swapMaster [[ord::get_db] findMaster [dict get $masters [string range $kind 0 3]]]
     lappend launch_insts $inst
     if {[$inst getGroup] eq "NULL"} {
       $group addInst $inst
