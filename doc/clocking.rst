@@ -99,9 +99,11 @@ Clock trees
 
 The core root mux drives the four branch gates (encoder, writer with banks,
 refill with read-ahead queues, counters) and the ungated branch of the
-placement and lane FIFO write side directly, with no root buffer between
-them. Each branch gate takes the place of a tree level. Clock buffers and
-gates are LVT or SLVT cells. The insertion budget at the slow corner is:
+placement and lane FIFO write side directly, with no root buffer between them.
+Each branch gate takes the place of a tree level. The ungated branch also
+feeds the payload gates of the lane FIFOs and two gates in the core registers
+(see Clock gates below). Clock buffers and gates are LVT or SLVT cells. The
+insertion budget at the slow corner is:
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +134,61 @@ The tree builder is held to 30 ps of skew of its own and 55 ps of slew at the
 register pins. The macros' clock pins are sinks of the register tree like any
 flop. ``make clock-tree`` reports the skew and insertion delay of every tree
 at the slow corner from the routed layout and its extracted parasitics.
+
+Clock gates
+~~~~~~~~~~~
+
+Besides the gates that synthesis infers from register enables, the RTL
+places these gates, each a ``fetx_clock_gate``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock in
+     - Enable, ORed with the domain's reset
+     - Clocks
+   * - ``u_clock_reset.u_enc_gate``, ``u_wr_gate``, ``u_ref_gate``,
+       ``u_cnt_gate``
+     - core root
+     - unit active
+     - encoder, writer with banks, refill with read-ahead queues, counters
+   * - ``u_clock_reset.g_lane[n].u_lane_gate``
+     - PHY root
+     - synchronized lane enable, held three edges after disable
+     - lane ``n`` read side and launch
+   * - ``g_lane[n].u_fifo.u_payload_gate``
+     - core root, ungated branch
+     - a payload block is written at any of the five write positions while
+       the write side runs
+     - the 64 payload words of lane FIFO ``n``
+   * - ``u_regs.u_core_regs.u_config_gate``
+     - core root, ungated branch
+     - a register write is taken
+     - calendars A and B, ``CAL_SELECT``, ``LANE_ENABLE``, ``OH_PERIOD``,
+       ``AM_PERIOD``, ``AM_LENGTH``, ``GROUP_ID``, ``DELETE_THRESHOLD``
+   * - ``u_regs.u_core_regs.u_shadow_gate``
+     - core root, ungated branch
+     - the writer answers a bounds write
+     - the region shadow read back through ``REGION``
+
+The block type codes, pointers and handshake flops of each lane FIFO stay on
+the ungated branch, because every idle block writes a type code. In the core
+registers the request and response state and the read pipeline stay ungated
+as well, since they change in cycles without a write. In idle the payload is
+written only for overhead blocks and the registers not at all, so these gates
+stay shut nearly every cycle and their subtrees, with the gates that
+synthesis infers below them, stop toggling.
+
+The enables are same-cycle enables. Each is computed in the cycle before the
+edge that writes, and the gate passes that very edge, so waking costs no
+cycle. The gates sit close to the root and get their clock about 200 ps ahead
+of the flops they feed. An enable therefore has the core period less that
+200 ps to reach its gate, and each is kept a few gates deep from registers.
+The payload enable is taken from the registered write valids and types ahead
+of the rotation onto the write lanes. The configuration enable is the request
+valid and write flags of the handshake, and the shadow enable the wait flag of
+the bounds write and the writer's registered done flag.
 
 Launch cells
 ~~~~~~~~~~~~

@@ -3,6 +3,7 @@ module fetx_core_regs
 (
   input  logic                            clk,
   input  logic                            reset,
+  input  logic                            scan_en,
 
   input  logic                            request_valid,
   input  logic                            request_write,
@@ -78,8 +79,20 @@ module fetx_core_regs
   assign is_counter = (is_client && client_register >= 3'd2) || (is_general && general_index == 4'd9);
   assign write_valid = request_valid && request_write;
 
+  // configuration gate
+  logic config_clk;
+
+  // A same-cycle enable, two gates from the handshake registers. Only
+  // registers that change on a write or a reset go behind it.
+  fetx_clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (write_valid || reset),
+    .scan_en   (scan_en),
+    .gated_clk (config_clk)
+  );
+
   // general registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (reset) begin
       cal_select <= 1'b0;
       lane_enable <= '0;
@@ -106,7 +119,7 @@ module fetx_core_regs
   logic [SLOTS-1:0][6:0] cal_a_entry;
   logic [SLOTS-1:0][6:0] cal_b_entry;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (reset) begin
       cal_a_entry <= '0;
       cal_b_entry <= '0;
@@ -168,11 +181,24 @@ module fetx_core_regs
 
   // region shadow
   logic [CLIENTS-1:0][14:0] region_shadow;
+  logic                     region_taken;
+  logic                     shadow_clk;
 
-  always_ff @(posedge clk) begin
+  assign region_taken = region_wait && region_wr_done && region_wr_ok;
+
+  // A same-cycle enable from registers, like the configuration gate. It also
+  // opens for a refused bounds write, so the hold branch below stays reachable.
+  fetx_clock_gate u_shadow_gate (
+    .clk       (clk),
+    .enable    ((region_wait && region_wr_done) || reset),
+    .scan_en   (scan_en),
+    .gated_clk (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
     if (reset) begin
       region_shadow <= '0;
-    end else if (region_wait && region_wr_done && region_wr_ok) begin
+    end else if (region_taken) begin
       region_shadow[client] <= {request_data[15:8], request_data[6:0]};
     end
   end

@@ -5,6 +5,7 @@ module fetx_lane_fifo
   input  logic                             wr_reset,
   input  logic                             rd_clk,
   input  logic                             rd_reset,
+  input  logic                             scan_en,
   input  logic [WALK_WIDTH-1:0]            wr_valid,
   input  logic [WALK_WIDTH*2-1:0]          wr_type,
   input  logic [WALK_WIDTH*BLOCK_BITS-1:0] wr_data,
@@ -57,6 +58,8 @@ module fetx_lane_fifo
   logic [1:0]                    lane_type [ROTATE_LANES];
   logic [BLOCK_BITS-1:0]         lane_payload [ROTATE_LANES];
   logic [SLOT_BITS-ROTATE_BITS-1:0] lane_row [ROTATE_LANES];
+  logic                          payload_write;
+  logic                          payload_clk;
 
   // read side as seen by the write side
   logic                          rd_needs_seen;
@@ -179,9 +182,36 @@ module fetx_lane_fifo
       for (int lane = 0; lane < ROTATE_LANES; lane++) begin
         if (lane_valid[lane] && lane_row[lane] == (SLOT_BITS-ROTATE_BITS)'(row)) begin
           block_type[row*ROTATE_LANES + lane] <= lane_type[lane];
-          if (lane_type[lane] == TYPE_PAYLOAD) begin
-            payload[row*ROTATE_LANES + lane] <= lane_payload[lane];
-          end
+        end
+      end
+    end
+  end
+
+  // payload gate
+  always_comb begin
+    payload_write = 1'b0;
+    for (int position = 0; position < WALK_WIDTH; position++) begin
+      if (wr_valid[position] && wr_type[position*2 +: 2] == TYPE_PAYLOAD) begin
+        payload_write = 1'b1;
+      end
+    end
+  end
+
+  // A same-cycle enable, true exactly when some slot takes a payload block.
+  // It is taken from the registered write inputs ahead of the rotation,
+  // because the gate's clock arrives about 200 ps before the flops' clock.
+  fetx_clock_gate u_payload_gate (
+    .clk       (wr_clk),
+    .enable    ((wr_running && payload_write) || wr_reset),
+    .scan_en   (scan_en),
+    .gated_clk (payload_clk)
+  );
+
+  always_ff @(posedge payload_clk) begin
+    for (int row = 0; row < ROWS; row++) begin
+      for (int lane = 0; lane < ROTATE_LANES; lane++) begin
+        if (lane_valid[lane] && lane_row[lane] == (SLOT_BITS-ROTATE_BITS)'(row) && lane_type[lane] == TYPE_PAYLOAD) begin
+          payload[row*ROTATE_LANES + lane] <= lane_payload[lane];
         end
       end
     end

@@ -7,6 +7,7 @@ module fetx_regs
   input  logic                              core_clk,
   input  logic                              cnt_clk,
   input  logic                              core_reset,
+  input  logic                              scan_en,
 
   input  logic                              ahb_hsel,
   input  logic [15:0]                       ahb_haddr,
@@ -144,6 +145,7 @@ module fetx_regs
   fetx_core_regs u_core_regs (
     .clk                 (core_clk),
     .reset               (core_reset),
+    .scan_en             (scan_en),
     .request_valid       (request_valid),
     .request_write       (request_write),
     .request_target      (request_target),
