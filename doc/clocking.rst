@@ -75,7 +75,7 @@ Modes
      - Clocks
    * - func
      - ``fetx_func.sdc``
-     - ``test_mode`` = 0, ``scan_en`` = 0
+     - ``test_mode`` = 0, ``scan_en`` = 0, ``scan_clk`` = 0
      - all functional clocks
    * - shift
      - ``fetx_shift.sdc``
@@ -88,7 +88,12 @@ high. The branch gates get ``scan_en`` from the RTL, and the gates that
 synthesis infers get it when the chains are stitched.
 
 Shift-mode hold is repaired in a stage of its own after the clock trees are
-built (``flow/scan_hold.tcl``), with the shift constraints and 15 ps in hand,
+built (``flow/scan_hold.tcl``). The stage first orders each chain along the
+built trees, so that a hop lands on a clock no later than its own: the
+falling-edge flops first, then the core, phy and fabric trees in turn, and in
+each tree a subtree whose hops stay within 8 ps of skew walked by location,
+otherwise its branches latest first. The repair then runs with the shift
+constraints and 15 ps in hand,
 because the functional constraints hold ``scan_en`` at 0 and no other stage
 times the chains. That stage leaves ``scan_en`` free rather than holding it
 at 1, because the timer passes no clock edge through a clock gate whose test
@@ -193,24 +198,28 @@ the bounds write and the writer's registered done flag.
 Launch cells
 ~~~~~~~~~~~~
 
-Each lane pin is driven by the same four cells, for data, valid and the
-forwarded clock alike: a scan flop, an inverter, the launch XOR and a port
-buffer (``SDFHx2`` or ``SDFLx2`` and ``INVx2`` and ``BUFx4`` of LVT, and
-``XOR2x2`` of RVT). The flow sets these cells when the ports are buffered,
-places them in the lane's fence and keeps them from every later repair. Left
-to repair, the data path was sized to x4 SLVT cells while the clock path,
-which the repair treats as clock network, stayed at x1 RVT, and the two
-arrived 146 ps apart at the slow corner.
+Each lane pin is driven by the same four kinds of cell, for data, valid and
+the forwarded clock alike: a scan flop, an inverter, the launch XOR
+(``XOR2x2``) and a port buffer (``BUFx4``). The flow sets these cells when
+the ports are buffered, places them in the lane's fence and keeps them from
+every later repair. Left to repair, the data path was sized to x4 SLVT cells
+while the clock path, which the repair treats as clock network, stayed at x1
+RVT, and the two arrived 146 ps apart at the slow corner.
 
-The forwarded clock's rising edge comes from the falling toggle. That flop
-is launched by the falling edge of the lane tree, which is slower than the
-rising edge, and a falling-edge scan flop is about 30 ps slower from clock to
-output than a rising-edge one. Together they delayed the forwarded rising
-edge by about 65 ps against the data at the slow corner, beyond the 40 ps
-window. The falling toggle of each lane is therefore clocked from two buffer
-levels higher in its lane tree, and it drives the XOR's A input, which is
-the input that the data bits use. The sign-off configuration lists
-the falling toggles as registers clocked apart for pin timing.
+The forwarded clock's cells are SLVT and the data's LVT. The forwarded
+rising edge comes from the falling toggle, which the tree's falling edge
+launches, and the falling edge reaches the registers later than the rising
+one. With every launch cell SLVT that edge lay 24 ps late against the middle
+of the data at SS and 16 ps at FF (run route-9b). The slower data cells move
+the data by about as much at each corner (route-9f).
+
+The 132 data registers, the valid register and both toggle registers of a
+lane hang on a tree of their own, built by ``flow/clock_lanes.tcl`` after the
+tree builder: a centre buffer on the lane gate's output drives one
+``BUFx16f`` in the middle of each half of the launch column, and each of
+those drives the registers of its half. The stock tree had spread them over
+ten to thirteen leaf buffers, 19 to 27 ps apart at SS. On the script's tree
+the data registers of a lane lie within 2.1 ps of each other at SS.
 
 Lane pins
 ---------
@@ -218,7 +227,7 @@ Lane pins
 Data and valid leave each lane half a lane period before the rising edge of
 the forwarded clock, so at 1280 ps each side of the pin window has 640 ps.
 The interface promises 600 ps of setup and of hold, which leaves 40 ps on
-each side. It is shared out as follows.
+each side. It was planned as follows.
 
 .. list-table::
    :header-rows: 1
@@ -240,6 +249,57 @@ carries no setup uncertainty of its own in this check, because the jitter of
 ``lane<n>_tx`` reaches data and forwarded clock alike. Its 5 ps of setup
 uncertainty is the duty-cycle distortion, and the 8 ps of hold uncertainty
 covers it too.
+
+The 80 ps of the two sides together were spent as below on lane 0 of the
+routed layout of run route-9f, measured with ``make pin-timing`` and the
+timer's path reports. The early and late arrival of a clock differ even
+without derates, because the timer carries the slower and the faster arc and
+slew of each cell. The XOR of the forwarded clock makes its rising edge once
+from its A input rising with B low and once from A falling with B high, the
+two alternating, and the timer takes the slower for hold and the faster for
+setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share (ps)
+     - SS
+     - FF
+   * - window, 1280 less twice 600
+     - 80.0
+     - 80.0
+   * - uncertainty, 5 setup and 8 hold
+     - 13.0
+     - 13.0
+   * - derates on both paths, less the credit of the common clock path
+     - 13.8
+     - 8.0
+   * - forwarded clock at the pin, early against late
+     - 22.5
+     - 15.6
+   * - of which at the falling toggle's clock pin
+     - 13.5
+     - 8.7
+   * - of which the XOR's two rising arcs and the inverter
+     - 9.0
+     - 6.9
+   * - data at the lane's pins, early against late
+     - 25.6
+     - 14.2
+   * - of which rising against falling pin (one register)
+     - 11.9
+     - not read
+   * - left, setup slack plus hold slack
+     - 5.2
+     - 29.2
+
+At SS the total left is 5.2 ps, and the forwarded edge sits 4 ps after the
+middle in lanes 0 to 2, so setup misses by 1.0 to 2.6 ps there while hold
+keeps 7.0 ps or more. Lane 3 is within 0.4 ps of the middle. Two other
+launch XORs were tried for the forwarded clock and the data: ``XNOR2xp5``,
+whose two rising arcs are within 2 ps of each other in the library, left
+-8 ps in total at SS (route-9e), and ``XOR2x1`` on the clock left -4 to
+-1 ps (route-9g, route-9h).
 
 Before the clock tree is built the forwarded clock is ideal and leaves out
 its toggle register and XOR, while the data path counts its own register and
@@ -283,7 +343,7 @@ built.
    * - ``scan_in``, ``scan_out``
      - func
      - ``core_clk``
-     - 0 / 0
+     - 0 / 0, false path
      - 0 / 0, false path
    * - every port but the clocks and case-analysis inputs
      - shift
@@ -291,9 +351,12 @@ built.
      - 3000 / 0
      - 3000 / 0
 
-In func mode the scan inputs reach only scan-data pins, whose checks the
-held ``scan_en`` turns off, and the path to ``scan_out`` is false because the
-chains carry no functional data. Each chain ends on a flop of whichever
+In func mode the scan inputs reach only scan-data pins, which the held
+``scan_en`` deselects, so the paths from ``scan_in`` are false, and so is the
+path to ``scan_out``, because the chains carry no functional data. The scan
+clock is held low in func. Its level picks the timing arc of each root mux's
+and-or cell, and left free it let the timer take one arc for the early and
+another for the late path of the same clock. Each chain ends on a flop of whichever
 domain lies at its end.
 
 Crossings and resets
