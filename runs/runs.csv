@@ -27,3 +27,10 @@ route-8t,a09a29c*,route,8,117157,,not run,not run,not run,13,0,,runs/route-8-clo
 groute-8u,a09a29c*,groute,8,117157,,not run,not run,not run,15,not run,,runs/route-8-closing.rst
 route-8v,542222f,eco,8,117157,131130,39.1,0.0,13.0,13,0,31681,runs/signoff-ci.rst
 route-8w,542222f*,eco,8,117157,131130,39.1,0.0,13.0,13,0,,runs/signoff-whole.rst
+route-9a,f36b0fc*,final,8,117157,,not read,not read,not read,not read,not read,,runs/lane-window.rst
+route-9b,f36b0fc*,final,8,117157,,17.9,0.0,not read,not read,not read,,runs/lane-window.rst
+route-9e,f36b0fc*,final,8,not read,,not read,not read,not read,not read,0,31347,runs/lane-window.rst
+route-9f,6ccd3aa*,final,8,117157,,21.6,0.0,not read,12,0,31252,runs/lane-window.rst
+route-9g,6ccd3aa*,final,8,117157,,not read,not read,not read,not read,0,,runs/lane-window.rst
+route-9h,6ccd3aa*,final,8,117157,,not read,not read,not read,not read,0,,runs/lane-window.rst
+route-9i,6ccd3aa,final,8,117157,138576,16.5,0.0,12.8,15,0,30243,runs/pin-timing.rst

@@ -1,0 +1,131 @@
+Lane pin timing
+===============
+
+``make pin-timing`` on the routed layout of run route-9i, built by
+``make final gds`` from a clean clone of commit 6ccd3aa, with the flow's
+extracted parasitics, one session for each corner. Slack counts the
+constraints' output delays of 600 ps against ``lane<n>_fwd``, the 5 ps setup
+and 8 ps hold uncertainty of the forwarded clocks, and the 5% derates. The
+raw margins leave out derates and uncertainty and must be at least 600 ps.
+The spread is the earliest and latest data change at a lane's pins, less the
+forwarded clock's rising edge at ``lane<n>_clk``.
+
+.. list-table:: Slack (ps)
+   :header-rows: 1
+
+   * - Lane
+     - Corner
+     - Worst setup
+     - Pin
+     - Worst hold
+     - Pin
+   * - 0
+     - SS
+     - -0.8
+     - ``lane0_data[18]``
+     - +6.2
+     - ``lane0_data[34]``
+   * - 1
+     - SS
+     - -2.5
+     - ``lane1_data[55]``
+     - +8.7
+     - ``lane1_data[36]``
+   * - 2
+     - SS
+     - -0.2
+     - ``lane2_data[62]``
+     - +6.7
+     - ``lane2_data[30]``
+   * - 3
+     - SS
+     - +3.2
+     - ``lane3_data[71]``
+     - +2.2
+     - ``lane3_data[98]``
+   * - 0
+     - FF
+     - +21.5
+     - ``lane0_data[18]``
+     - +7.6
+     - ``lane0_data[34]``
+   * - 1
+     - FF
+     - +20.3
+     - ``lane1_data[3]``
+     - +8.6
+     - ``lane1_data[36]``
+   * - 2
+     - FF
+     - +21.1
+     - ``lane2_data[62]``
+     - +8.2
+     - ``lane2_data[30]``
+   * - 3
+     - FF
+     - +23.3
+     - ``lane3_data[71]``
+     - +4.9
+     - ``lane3_data[98]``
+
+.. list-table:: Raw margins and spread (ps)
+   :header-rows: 1
+
+   * - Lane
+     - Corner
+     - Setup margin
+     - Hold margin
+     - Data less clock
+     - Clock latency at the pin
+   * - 0
+     - SS
+     - 611.1
+     - 621.0
+     - -19.0 to 28.9
+     - 395.7 to 418.1
+   * - 1
+     - SS
+     - 608.6
+     - 622.6
+     - -17.4 to 31.4
+     - 393.2 to 416.3
+   * - 2
+     - SS
+     - 611.0
+     - 621.8
+     - -18.2 to 29.0
+     - 390.6 to 412.5
+   * - 3
+     - SS
+     - 613.8
+     - 616.7
+     - -23.3 to 26.2
+     - 402.9 to 426.5
+   * - 0
+     - FF
+     - 630.2
+     - 619.8
+     - -20.2 to 9.8
+     - 246.4 to 262.1
+   * - 1
+     - FF
+     - 629.1
+     - 620.5
+     - -19.5 to 10.9
+     - 244.1 to 260.1
+   * - 2
+     - FF
+     - 630.0
+     - 620.7
+     - -19.3 to 10.0
+     - 240.5 to 255.8
+   * - 3
+     - FF
+     - 631.2
+     - 616.5
+     - -23.5 to 8.8
+     - 249.0 to 266.2
+
+Every raw margin meets 600 ps. With derates and uncertainty, lanes 0 to 2
+miss setup at SS by 0.2 to 2.5 ps, and FF passes on every lane. The runs
+that led here are in runs/lane-window.rst.
