@@ -28,7 +28,7 @@ POWER_DIR ?= $(BUILD)/power
 include scripts/power.mk
 include scripts/views.mk
 
-.PHONY: all synth units units-run floorplan place cts scan_hold groute route eco final gds views signoff route-check route-check-selftest picture check-floorplan early model-test bench doc-picture ci clean FORCE
+.PHONY: all synth units units-run floorplan place cts scan_hold groute route scan_eco eco final gds views signoff route-check route-check-selftest picture check-floorplan early model-test bench doc-picture ci clean FORCE
 
 all: place picture check-floorplan
 
@@ -39,6 +39,7 @@ cts: $(BUILD)/cts/fetx.odb
 scan_hold: $(BUILD)/scan_hold/fetx.odb
 groute: $(BUILD)/groute/fetx.odb
 route: $(BUILD)/route/fetx.odb
+scan_eco: $(BUILD)/scan_eco/fetx.odb
 eco: $(BUILD)/eco/fetx.odb
 final: $(BUILD)/final/fetx.odb
 gds: $(BUILD)/final/fetx.gds
@@ -59,7 +60,8 @@ $(HASH_DIR)/cts.sha: $(BUILD)/place/fetx.odb $(FLOW_COMMON) flow/cts.tcl flow/cl
 $(HASH_DIR)/scan_hold.sha: $(BUILD)/cts/fetx.odb $(FLOW_COMMON) flow/scan_hold.tcl flow/scan.tcl $(wildcard $(FLOW_HOOKS)/repair_*.tcl)
 $(HASH_DIR)/groute.sha: $(BUILD)/scan_hold/fetx.odb $(FLOW_COMMON) flow/groute.tcl $(wildcard $(FLOW_HOOKS)/repair_*.tcl)
 $(HASH_DIR)/route.sha: $(BUILD)/groute/fetx.odb $(FLOW_COMMON) flow/route.tcl $(wildcard $(FLOW_HOOKS)/route_*.tcl)
-$(HASH_DIR)/eco.sha: $(BUILD)/route/fetx.odb $(FLOW_COMMON) flow/eco.tcl $(wildcard $(FLOW_HOOKS)/route_*.tcl $(FLOW_HOOKS)/repair_*.tcl)
+$(HASH_DIR)/scan_eco.sha: $(BUILD)/route/fetx.odb $(FLOW_COMMON) flow/scan_eco.tcl $(wildcard $(FLOW_HOOKS)/route_*.tcl $(FLOW_HOOKS)/repair_*.tcl)
+$(HASH_DIR)/eco.sha: $(BUILD)/scan_eco/fetx.odb $(FLOW_COMMON) flow/eco.tcl $(wildcard $(FLOW_HOOKS)/route_*.tcl $(FLOW_HOOKS)/repair_*.tcl)
 $(HASH_DIR)/final.sha: $(BUILD)/eco/fetx.odb $(FLOW_COMMON) flow/final.tcl
 
 $(SYNTH_DIR)/fetx.v: $(HASH_DIR)/synth.sha
@@ -98,6 +100,10 @@ $(BUILD)/groute/fetx.odb: $(HASH_DIR)/groute.sha
 $(BUILD)/route/fetx.odb: $(HASH_DIR)/route.sha
 	@mkdir -p $(@D)
 	$(PNR) -log $(@D)/route.log flow/route.tcl
+
+$(BUILD)/scan_eco/fetx.odb: $(HASH_DIR)/scan_eco.sha
+	@mkdir -p $(@D)
+	$(PNR) -log $(@D)/scan_eco.log flow/scan_eco.tcl
 
 $(BUILD)/eco/fetx.odb: $(HASH_DIR)/eco.sha
 	@mkdir -p $(@D)

@@ -2,10 +2,10 @@ set corners {slow fast}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 
-read_stage route
+read_stage scan_eco
 set_parasitics
 tool_hook repair_options
-read_spef $build_dir/route/fetx.spef
+read_spef $build_dir/scan_eco/fetx.spef
 
 # slew, capacitance and hold left after routing, mended in place and routed again where cells changed.
 # the fill comes out first, since it holds every free site
