@@ -99,12 +99,14 @@ set_false_path -hold -from [get_clocks {phy_tx_clk lane*_tx}] -to [get_clocks fa
 
 # scan ports, which the shift mode times
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 0 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
-# the chains carry no functional data. scan_in reaches only scan inputs, which the held scan_en
-# deselects, and each chain ends on a flop of whatever domain lies at its end
-set_false_path -from [get_ports scan_in*]
+# scan_in is quiet in functional mode and reaches only scan inputs, which the held scan_en deselects.
+# its chains start in every domain, so it is bounded like the reset ports, with no hold check, rather
+# than cut, since a false path would leave its hops into the lane side unbounded
+set_max_delay -ignore_clock_latency 700 -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+
+# the chains carry no functional data, and each ends on a flop of whatever domain lies at its end
 set_false_path -to [get_ports scan_out*]

@@ -340,10 +340,15 @@ built.
      - ``lane<n>_fwd``, at the pin
      -
      - 600 / -600
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in``
+     - func
+     - none
+     - 700 ps bound, no hold check
+     -
+   * - ``scan_out``
      - func
      - ``core_clk``
-     - 0 / 0, false path
+     -
      - 0 / 0, false path
    * - every port but the clocks and case-analysis inputs
      - shift
@@ -352,8 +357,10 @@ built.
      - 3000 / 0
 
 In func mode the scan inputs reach only scan-data pins, which the held
-``scan_en`` deselects, so the paths from ``scan_in`` are false, and so is the
-path to ``scan_out``, because the chains carry no functional data. The scan
+``scan_en`` deselects. Its chains start in every domain, so it is bounded by
+700 ps like the reset ports rather than cut, because a false path would leave
+its hops into the lane side without a bound. The path to ``scan_out`` is
+false, because the chains carry no functional data. The scan
 clock is held low in func. Its level picks the timing arc of each root mux's
 and-or cell, and left free it let the timer take one arc for the early and
 another for the late path of the same clock. Each chain ends on a flop of whichever
