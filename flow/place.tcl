@@ -19,10 +19,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# test_mode and scan_en are held by case analysis, so they are freed for their port buffers
-unset_case_analysis [get_ports {test_mode scan_en}]
+# test_mode, scan_en and scan_clk are held by case analysis, so they are freed for their port buffers
+unset_case_analysis [get_ports {test_mode scan_en scan_clk}]
 buffer_ports -inputs -outputs
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+set_case_analysis 0 [get_ports {test_mode scan_en scan_clk}]
 
 # each lane pin is driven by register, inverter, xor and port buffer. data and forwarded clock get the same
 # kinds of cell, join the lane fence and are kept from repair, which would otherwise size or pad them apart.
