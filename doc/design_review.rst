@@ -6,7 +6,7 @@ change that removed it and the run that shows it stays removed. Bench runs are
 named by their test argument (``+test=<name>``), and model tests by their
 function in ``tests/test_model.py``. Physical findings are checked by the flow
 step named. Rows DR-1 to DR-12 come from the first review, C1 to C5 from the
-second.
+second, and C6 to C9 from the closing of the routed design.
 
 The result column gives the outcome of the last bench run (``CLIENTS`` = 8,
 seed 1) and of the model tests. Every bench run passes,
@@ -112,10 +112,10 @@ and every model test passes. The flow steps have not been signed off.
        The 40 ps window is split between leaf skew, clock-to-output mismatch,
        on-chip variation and duty-cycle distortion. The 30 ps uncertainty
        applies to ``lane*_tx``, not to the forwarded clocks.
-     - ``make pin-timing`` at SS and FF, one corner a session
-     - fail: hold slack -19.1 to -30.2 ps at SS and -5.6 to +1.9 ps at FF,
-       setup +14.9 ps or more (run route-8v); data spreads over 54 to 57 ps
-       within a lane at SS
+     - ``make pin-timing`` at SS and FF, one corner a session, and
+       sign-off's output setup and hold
+     - fail: SS setup -0.2 to -2.5 ps on lanes 0 to 2, hold +2.2 ps or more;
+       FF passes on every lane (run route-9i, runs/pin-timing.rst)
    * - DR-10
      - Core clock insertion delay was 472 to 496 ps with RVT cells and a
        root buffer.
@@ -142,8 +142,7 @@ and every model test passes. The flow steps have not been signed off.
        queue selects hold while a queue is empty.
      - ``make idle-power``, gate-level activity of ``+test=idle`` and
        ``+test=workload`` on the routed netlist
-     - fail: 35.5% (route-8v), mostly clock buffers above the branch gates
-       and flops on ungated clocks
+     - fail: 22.5% (route-9j, runs/idle-power.rst); see C9
    * - C1
      - A walk that interleaved instances scrambled a client spanning two
        instances.
@@ -189,12 +188,39 @@ and every model test passes. The flow steps have not been signed off.
        together.
      - ``+test=region``
      - pass
-
-The load run fails in its 80% phase. The first reports of the last run are
-these:
-
-::
-
-   ERROR at 11128.433 ns, core edge 15018: lane 2: no overhead after 2 rounds, OH_PERIOD is 2
-   ERROR at 11145.073 ns, core edge 15041: client 2 frame 360 (length 64         ) block 3 of 9: expected D(b805f0858bcf5361), got D(0000000000000047)
-   BENCH FAIL: 36 errors in test load
+   * - C6
+     - The stock tree spread each lane's launch registers over ten to
+       thirteen leaves, 19 to 27 ps apart at SS, and the forwarded rising
+       edge, made from the tree's falling edge, sat 24 ps late at SS and
+       16 ps at FF. Hold at the lane pins missed by up to 30.2 ps.
+     - serious
+     - The launch and toggle registers of a lane hang on a two-level tree
+       built by script, the forwarded clock's launch cells are SLVT and the
+       data's LVT, and ``scan_clk`` is held low in func.
+     - ``make pin-timing``, runs/lane-window.rst
+     - fail: SS setup -0.2 to -2.5 ps on lanes 0 to 2, FF passes (route-9i)
+   * - C7
+     - The shift-hold stage added 12,408 hold buffers, 3.1% of the area, on
+       chain hops that stitching by location had laid against the clock.
+     - minor
+     - Each chain is ordered along the built trees before the repair.
+     - hold buffers of the shift-hold stage, ``make scan-shift``
+     - pass: 3,217 buffers, scan shift passes every chain (route-9i)
+   * - C8
+     - A lane FIFO's request into its core-side synchronizer missed shift
+       hold by 31.8 ps at FF after routing, having read +9.8 ps on the
+       placement estimates of the shift-hold stage.
+     - serious
+     - A stage after routing repairs shift-mode hold on the extracted wires.
+     - sign-off's slack check in shift mode
+     - fail in route-9i (2 to 4 endpoints); in route-9j the path reads
+       +28.5 ps at FF in OpenROAD, not yet in sign-off
+   * - C9
+     - The idle clock power sat in the ungated core branch: the 320 inferred
+       gates of each lane FIFO's payload and the 1,459 ungated core register
+       flops, not the buffers above the branch gates (only 6, 74 fF).
+     - serious
+     - A payload gate in each lane FIFO and gates for the core configuration
+       registers and region shadow, each with a same-cycle enable.
+     - ``make idle-power`` with ``+test=idle_standard``
+     - fail: 22.5% (route-9j), 36.2% before the gates (route-8w)
