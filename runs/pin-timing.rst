@@ -129,3 +129,36 @@ forwarded clock's rising edge at ``lane<n>_clk``.
 Every raw margin meets 600 ps. With derates and uncertainty, lanes 0 to 2
 miss setup at SS by 0.2 to 2.5 ps, and FF passes on every lane. The runs
 that led here are in runs/lane-window.rst.
+
+Route-9k
+--------
+
+Route-9k is the layout that ``.ci/run`` built from a clean clone of commit
+0f3cc80 (27.1 minutes, passed), with the RTL gates of commit a73dfbb, the
+shift-hold repair after routing and the ``scan_in`` and ``scan_clk``
+changes. ``make pin-timing`` on it:
+
+.. list-table:: Slack (ps)
+   :header-rows: 1
+
+   * - Lane
+     - SS setup / hold
+     - FF setup / hold
+   * - 0
+     - -7.8 / +10.2
+     - +18.1 / +10.0
+   * - 1
+     - +5.7 / -0.1
+     - +22.5 / +6.3
+   * - 2
+     - +1.0 / +3.7
+     - +21.2 / +7.3
+   * - 3
+     - +6.2 / -1.5
+     - +23.3 / +4.8
+
+The netlist changed with the RTL gates and every lane's window moved by up to
+6 ps. Lane 0's data spread over 54.8 ps at SS, against 48.1 ps in route-9i,
+and its setup misses by 7.8 ps; lanes 1 and 3 miss hold by 0.1 and 1.5 ps.
+FF passes on every lane. The window left at SS, 2 to 6 ps per lane, is
+smaller than the change from one layout to the next.

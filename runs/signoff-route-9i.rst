@@ -76,3 +76,32 @@ Causes and what followed:
   east macro column's edges; detailed routing ends with no marker. Route-9j
   let M6 keep every track over the macros: the overflow rose to 1,104 tracks
   on 630 edges along every column's edges, and the setting was not kept.
+
+Route-9k: electrical and slack after the changes
+------------------------------------------------
+
+``signoff run --only electrical,slack`` (12 minutes at ``-j 6``) on route-9k,
+the CI layout of commit 0f3cc80, which carries the three changes above and
+the RTL gates of commit a73dfbb:
+
+::
+
+   PASS  electrical   13 of 13 items passed, 723 s
+   OPEN  slack        34 of 39 items passed, 726 s
+           fail output_setup/func/SS: -0.0071 ns, g_lane[0].u_launch.data_out[42]$_DFF_P_/QN to lane0_data[42]; 72 of 575 endpoints miss
+           fail output_hold/func/SS: -0.000976 ns, g_lane[3].u_launch.data_out[95]$_DFF_P_/QN to lane3_data[95]; 25 of 575 endpoints miss
+           fail output_hold/shift/SS: -0.014534 ns, g_lane[2].u_launch.rise_toggle$_DFF_P_/QN to lane2_clk; 137 of 595 endpoints miss
+           fail output_hold/shift/TT: -0.01489 ns, g_lane[0].u_launch.rise_toggle$_DFF_P_/QN to lane0_clk; 444 of 595 endpoints miss
+           fail output_hold/shift/FF: -0.022483 ns, g_lane[0].u_launch.data_out[103]$_DFF_P_/QN to lane0_data[103]; 536 of 595 endpoints miss
+
+The ``scan_clk`` port buffer is in place and electrical passes. The shift
+hold path into the synchronizer no longer misses. The lane pins' functional
+window is as in runs/pin-timing.rst (route-9k).
+
+The shift-mode output hold at the lane pins is new. The lane ports' budget in
+shift counts from the mean arrival of ``scan_clk`` at the registers, and the
+payload gates of the lane FIFOs put a gate level above about 16,600 payload
+flops, so the mean moved later: at FF the reference register is a payload flop
+clocked at 247 ps, while the lane launch registers are clocked at 166 ps and
+their data reaches the pin at 233 ps. The launch cells are kept from repair,
+so no stage pads them. Not yet mended.
