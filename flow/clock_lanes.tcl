@@ -8,15 +8,6 @@ set db [ord::get_db]
 set spine_master [$db findMaster $lane_spine_buffer]
 set centre_master [$db findMaster $lane_centre_buffer]
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
 proc net_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -98,30 +89,18 @@ foreach lane {0 1 2 3} {
     }
     $inst setDoNotTouch $kept
   }
-  set removed 0
-  set old_names [lsort -unique [lmap net $old_nets { $net getName }]]
-  while {[llength $old_names]} {
-    set old_names [lassign $old_names name]
+  set count [llength [$block getInsts]]
+  foreach name [lsort -unique [lmap net $old_nets { $net getName }]] {
     set net [$block findNet $name]
-    if {$net eq "NULL" || $net eq $top || [llength [net_sinks $net]]} {
-      continue
+    if {$net ne "NULL"} {
+      remove_dead_drivers $net
     }
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![string match clkbuf* [$driver getName]]} {
-      continue
-    }
-    set input [[[$driver findITerm A] getNet] getName]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    if {$input ni $old_names} {
-      lappend old_names $input
-    }
-    incr removed
   }
+  set removed [expr {$count - [llength [$block getInsts]]}]
   # repair keeps off the launch tree
   foreach net [list $centre $lower $upper] {
     $net setDoNotTouch 1
-    [net_driver $net] setDoNotTouch 1
+    [[$net getFirstOutput] getInst] setDoNotTouch 1
   }
   puts "clock_lanes: lane $lane [llength $registers] registers on a two-level launch tree, $removed stock buffers removed"
 }

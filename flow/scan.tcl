@@ -28,24 +28,9 @@ proc swap_scan_flops {} {
 
 # the root mux that a register's clock comes through, across buffers and clock gates
 proc clock_root {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set source [$driver getInst]
-    if {[regexp {u_(core|phy|fab)_mux\.u_cell$} [string map {\\ {}} [$source getName]] -> root]} {
-      return $root
-    }
-    set master [[$source getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$source findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV)} $master]} {
-      set net [[$source findITerm A] getNet]
-    } else {
-      break
-    }
+  set top [lindex [clock_path $inst] end]
+  if {$top ne "" && [regexp {u_(core|phy|fab)_mux\.u_cell$} [string map {\\ {}} [$top getName]] -> root]} {
+    return $root
   }
   error "scan: no root mux found for the clock of [$inst getName]"
 }
@@ -158,36 +143,6 @@ proc stitch_scan_chains {} {
   }
 }
 
-# ties and buffers left without a load go, with their own dead inputs
-proc remove_dead_drivers {net} {
-  if {[$net getBTermCount] > 0} {
-    return
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return
-    }
-  }
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} {
-      return
-    }
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend inputs [$iterm getNet]
-      }
-    }
-    odb::dbInst_destroy $inst
-    foreach input $inputs {
-      remove_dead_drivers $input
-    }
-  }
-  odb::dbNet_destroy $net
-}
-
 # the flops of a chain in shift order, through the buffers and inverters on its nets
 proc trace_scan_chain {chain} {
   set block [ord::get_db_block]
@@ -225,13 +180,15 @@ proc clock_path {inst} {
     }
     set source [$driver getInst]
     lappend path $source
+    set master [[$source getMaster] getName]
     if {[regexp {u_(core|phy|fab)_mux\.u_cell$} [string map {\\ {}} [$source getName]]]} {
       break
-    }
-    if {[string match ICG* [[$source getMaster] getName]]} {
+    } elseif {[string match ICG* $master]} {
       set net [[$source findITerm CLK] getNet]
-    } else {
+    } elseif {[regexp {^(BUF|INV)} $master]} {
       set net [[$source findITerm A] getNet]
+    } else {
+      break
     }
   }
   return $path

@@ -59,6 +59,36 @@ proc set_parasitics {} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# ties and buffers left without a load go, with their own dead inputs
+proc remove_dead_drivers {net} {
+  if {[$net getBTermCount] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} {
+      return
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_dead_drivers $input
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
 # slack by clock, paths, cells by threshold voltage and area of a stage
 proc write_reports {stage} {
   global build_dir
