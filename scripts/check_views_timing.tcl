@@ -182,7 +182,7 @@ dict for {name row} [dict get $flat arrival] {
       fail "$corner: the model has no port $name"
       continue
     }
-    set model_arrivals [arrivals $name]
+    set model_arrivals [arrivals "views timing" [get_ports $name]]
     if {![dict exists $model_arrivals "$clock $edge"]} {
       fail "$corner: $name has no arrival from $clock $edge in the model"
       continue
@@ -220,7 +220,7 @@ foreach lane {0 1 2 3} {
     fail "$corner: no flat figure of lane${lane}_clk"
     continue
   }
-  set model_arrivals [arrivals lane${lane}_clk]
+  set model_arrivals [arrivals "views timing" [get_ports lane${lane}_clk]]
   if {![dict exists $model_arrivals "phy_tx_clk v"]} {
     fail "$corner: lane${lane}_clk has no arrival from the falling edge of phy_tx_clk in the model"
     continue

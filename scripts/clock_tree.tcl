@@ -55,27 +55,11 @@ if {$largest > 0 && $largest <= $tree_fanout_limit} {
 puts "arrivals    propagated, without the constraints' derates"
 puts ""
 
-proc arrivals {pin} {
-  with_output_to_variable text [list report_arrival -digits 3 $pin]
-  set found {}
-  foreach line [split $text \n] {
-    set line [string trim $line]
-    if {$line eq ""} {
-      continue
-    }
-    if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock edge rise_early rise_late fall_early fall_late]} {
-      puts "FAIL clock tree: cannot read the arrival line '$line' at [get_full_name $pin]"
-      exit 1
-    }
-    dict set found "$clock $edge" [list $rise_early $rise_late $fall_early $fall_late]
-  }
-  return $found
-}
 
 # latency of the transition a sink uses, taken from whichever clock edge makes it, so that
 # falling-edge registers and an inverting tree are read right
 proc latency {pin clock transition} {
-  set times [arrivals $pin]
+  set times [arrivals "clock tree" $pin]
   set waveform [lmap time [$clock waveform] { sta::time_sta_ui $time }]
   set name [get_name $clock]
   set column [expr {$transition eq "rise" ? 1 : 3}]

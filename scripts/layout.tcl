@@ -101,3 +101,22 @@ proc cell_areas {block} {
   }
   return [list $areas $counts]
 }
+
+# {clock edge} -> {rise_early rise_late fall_early fall_late} at a pin or port, from report_arrival.
+# a line that cannot be read fails the check under its own name
+proc arrivals {check pin} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  set found {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock edge rise_early rise_late fall_early fall_late]} {
+      puts "FAIL $check: cannot read the arrival line '$line' at [get_full_name $pin]"
+      exit 1
+    }
+    dict set found "$clock $edge" [list $rise_early $rise_late $fall_early $fall_late]
+  }
+  return $found
+}

@@ -116,22 +116,6 @@ foreach lane [dict keys $lanes] {
   }
 }
 
-proc arrivals {pin} {
-  with_output_to_variable text [list report_arrival -digits 3 $pin]
-  set found {}
-  foreach line [split $text \n] {
-    set line [string trim $line]
-    if {$line eq ""} {
-      continue
-    }
-    if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock edge rise_early rise_late fall_early fall_late]} {
-      puts "FAIL pin timing: cannot read the arrival line '$line' at [get_full_name $pin]"
-      exit 1
-    }
-    dict set found "$clock $edge" [list $rise_early $rise_late $fall_early $fall_late]
-  }
-  return $found
-}
 proc numbers {values} {
   lmap value $values { expr {[string is double -strict $value] ? $value : [continue]} }
 }
@@ -142,7 +126,7 @@ dict for {lane setting} $lanes {
   lassign $setting clock clock_port ports
   set period [get_property $clock period]
   set rise [sta::time_sta_ui [lindex [$clock waveform] 0]]
-  set clock_arrival [arrivals $clock_port]
+  set clock_arrival [arrivals "pin timing" $clock_port]
   if {![dict exists $clock_arrival "[get_name $clock] ^"]} {
     fail "lane $lane: no rising edge of [get_name $clock] arrives at lane${lane}_clk"
     continue
@@ -158,7 +142,7 @@ dict for {lane setting} $lanes {
   set skew_high -inf
   foreach port $ports {
     set name [get_full_name $port]
-    set data_arrival [arrivals $port]
+    set data_arrival [arrivals "pin timing" $port]
     if {[dict keys $data_arrival] ne [list "lane${lane}_tx ^"]} {
       fail "lane $lane: $name is launched by [join [dict keys $data_arrival] {, }], not by lane${lane}_tx ^ alone"
       continue

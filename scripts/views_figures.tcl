@@ -11,25 +11,8 @@ set view_outputs {
   lane3 {lane3_data* lane3_valid}
 }
 
-# {clock edge} -> {rise_early rise_late fall_early fall_late} at a port, from report_arrival
-proc arrivals {name} {
-  with_output_to_variable text [list report_arrival -digits 3 [get_ports $name]]
-  set found {}
-  foreach line [split $text \n] {
-    set line [string trim $line]
-    if {$line eq ""} {
-      continue
-    }
-    if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock edge rise_early rise_late fall_early fall_late]} {
-      error "cannot read the arrival line '$line' at $name"
-    }
-    dict set found "$clock $edge" [list $rise_early $rise_late $fall_early $fall_late]
-  }
-  return $found
-}
-
 proc port_arrivals {name key} {
-  set found [arrivals $name]
+  set found [arrivals "views timing" [get_ports $name]]
   if {![dict exists $found $key]} {
     error "no arrival of $key at $name"
   }
@@ -39,7 +22,7 @@ proc port_arrivals {name key} {
 # latest and earliest arrival at an input port, ahead of its driver, that still meets setup and hold
 proc input_figures {port} {
   set name [get_full_name $port]
-  set external [arrivals $name]
+  set external [arrivals "views timing" $port]
   set rows {}
   foreach {check delay} {setup max hold min} {
     foreach edge {rise fall} {
@@ -84,7 +67,7 @@ proc write_port_figures {channel} {
   dict for {group patterns} $view_outputs {
     foreach port [get_ports $patterns] {
       set name [get_full_name $port]
-      dict for {key values} [arrivals $name] {
+      dict for {key values} [arrivals "views timing" $port] {
         lassign $key clock edge
         # the lane clocks are branches of phy_tx_clk, which is what the model names
         regsub {^lane\d_tx$} $clock phy_tx_clk clock

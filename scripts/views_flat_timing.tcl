@@ -1,4 +1,4 @@
-source [file join [file dirname [file dirname [file normalize [info script]]]] flow libraries.tcl]
+source [file join [file dirname [file normalize [info script]]] layout.tcl]
 set corner $::env(VIEW_CORNER)
 set build_dir $::env(BUILD_DIR)
 set figures_file $::env(VIEW_FIGURES)
