@@ -99,6 +99,15 @@ times the chains. That stage leaves ``scan_en`` free rather than holding it
 at 1, because the timer passes no clock edge through a clock gate whose test
 enable is held at 1.
 
+The lane launch registers hang on short trees under the phy root mux. In
+shift mode they were clocked about 80 ps ahead of the mean ``scan_clk``
+arrival from which the shift-mode port budgets count, and the lane pins missed
+their 0 ps hold budget by up to 22.5 ps at FF (route-9k). Four BUFx2 cells on
+the phy mux's ``scan_clk`` input, inserted at placement and kept from repair,
+now delay the whole phy side in shift mode. They cost nothing in func, where
+``scan_clk`` is held low. In route-9l the lane pins hold by 42 ps or more in
+shift mode at every corner.
+
 Clock trees
 -----------
 

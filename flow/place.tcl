@@ -119,6 +119,25 @@ foreach net [lsort -unique $launch_nets] {
   $net setDoNotTouch 1
 }
 
+# the lane launch registers hang on short trees under the phy mux, about 80 ps ahead of the mean
+# scan_clk arrival that the shift-mode port budgets count from, which left lane pin hold short by up
+# to 22.5 ps at FF (route-9k). buffers on the mux's scan_clk input move the phy side later in shift
+# mode only, since scan_clk is held low in functional mode
+set phy_mux [$block findInst u_clock_reset.u_phy_mux.u_cell]
+set mux_pin [$phy_mux findITerm B1]
+set net [$mux_pin getNet]
+set delay_master [[ord::get_db] findMaster $scan_delay_buffer]
+$mux_pin disconnect
+for {set stage 0} {$stage < $scan_delay_stages} {incr stage} {
+  set inst [odb::dbInst_create $block $delay_master scan_clk_delay_$stage]
+  [$inst findITerm A] connect $net
+  set net [odb::dbNet_create $block scan_clk_delay_${stage}_net]
+  [$inst findITerm Y] connect $net
+  $inst setLocation {*}[$phy_mux getLocation]
+  $inst setPlacementStatus PLACED
+}
+$mux_pin connect $net
+
 # in shift mode scan_clk reaches every tree through the three root muxes. a repair that clones a
 # mux or buffers one branch of scan_clk sets trees apart (by 140 ps between lanes in route-8o),
 # more than a chain hop out of a kept launch register can hold, so the port buffer, the nets up to

@@ -47,6 +47,9 @@ set scan_chains 16
 set scan_end_exclude {_sync\.capture}
 # root muxes from the latest tree in shift mode to the earliest
 set scan_root_order {core phy fab}
+# delay on scan_clk ahead of the phy mux
+set scan_delay_buffer BUFx2_ASAP7_75t_R
+set scan_delay_stages 4
 
 # placement
 set place_density 0.70

@@ -162,3 +162,35 @@ The netlist changed with the RTL gates and every lane's window moved by up to
 and its setup misses by 7.8 ps; lanes 1 and 3 miss hold by 0.1 and 1.5 ps.
 FF passes on every lane. The window left at SS, 2 to 6 ps per lane, is
 smaller than the change from one layout to the next.
+
+Route-9l
+--------
+
+Route-9l is commit f5e2ed2 with the ``scan_clk`` delay on the phy root mux,
+built by ``make final gds`` at eight threads. The delay lies on a path that
+func does not time, and the launch cells are as in route-9k, but placement
+moved and the lane windows moved with it.
+
+.. list-table:: Slack (ps)
+   :header-rows: 1
+
+   * - Lane
+     - SS setup / hold
+     - FF setup / hold
+   * - 0
+     - -2.6 / +9.0
+     - +20.7 / +8.7
+   * - 1
+     - -0.7 / +7.4
+     - +21.5 / +8.2
+   * - 2
+     - -2.3 / +8.7
+     - +18.7 / +10.9
+   * - 3
+     - +1.8 / +4.0
+     - +21.6 / +7.5
+
+Setup and hold together leave 5.8 to 6.7 ps per lane at SS, so a forwarded
+clock about 4 ps later would pass every lane here. No cell choice gives that
+shift at SS without taking it from hold at FF on another layout, because the
+windows of route-9i, route-9k and route-9l moved by up to 6 ps between them.
