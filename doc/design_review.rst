@@ -213,8 +213,8 @@ and every model test passes. The flow steps have not been signed off.
      - serious
      - A stage after routing repairs shift-mode hold on the extracted wires.
      - sign-off's slack check in shift mode
-     - fail in route-9i (2 to 4 endpoints); in route-9j the path reads
-       +28.5 ps at FF in OpenROAD, not yet in sign-off
+     - fail in route-9i (2 to 4 endpoints); pass in route-9l, where
+       shift-mode hold is met by 13 ps or more at every corner
    * - C9
      - The idle clock power sat in the ungated core branch: the 320 inferred
        gates of each lane FIFO's payload and the 1,459 ungated core register
@@ -224,3 +224,14 @@ and every model test passes. The flow steps have not been signed off.
        registers and region shadow, each with a same-cycle enable.
      - ``make idle-power`` with ``+test=idle_standard``
      - fail: 22.5% (route-9j), 36.2% before the gates (route-8w)
+   * - C10
+     - After the FIFO payload gates, the lane launch registers were clocked
+       about 80 ps ahead of the mean ``scan_clk`` arrival in shift mode, and
+       the lane pins missed their 0 ps shift-mode hold budget by up to
+       22.5 ps at FF.
+     - serious
+     - Four buffers on the phy root mux's ``scan_clk`` input delay the phy
+       side in shift mode only.
+     - sign-off's slack check in shift mode
+     - pass: lane pins hold by 42 ps or more at every corner (route-9l),
+       fail before it (route-9k)
