@@ -48,7 +48,7 @@ repair_timing -hold -hold_margin $hold_margin
 # hold buffers take setup slack on a few paths, which a second setup pass wins back
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $build_dir/groute/congestion_final.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 

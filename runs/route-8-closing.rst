@@ -158,3 +158,39 @@ route-8t ended with no marker. Holding back 5% of M6 and M7 instead of 10%
 (groute-8u, not in the table) left the same 15 tracks, so the layer setting
 is not what limits those edges. The strip on M5 alone landed in commit
 542222f; the remaining overflow is open.
+
+In route-9l (commit f5e2ed2 with the ``scan_clk`` delay) global routing ends
+33 tracks over on 33 gcell edges, the same count before and after the
+repair's incremental route, each one track over and all with free tracks.
+The groute stage now also writes the congestion report of that final route
+(``congestion_final.rpt``). Nine edges lie in the gcell column at x = 94.6
+to 98.6 um on the east column's pin edge, as before. The other 24 lie east
+of that column, at x = 112 to 124 um and y = 99 to 121 um, where the read
+crossbar's buffered select and data nets (20 to 33 pins, up to 30 um across)
+pass between the east column and the lane FIFOs. Two placement settings
+aimed at that spot, judged at global route from the same floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Timing-driven placement
+     - Overflow, tracks
+     - core_clk WNS at global route
+   * - route-9l
+     - as committed
+     - 33
+     - +49.2 ps
+   * - groute-9l-a
+     - with ``-routability_driven``
+     - 33 (identical placement)
+     - +49.2 ps
+   * - groute-9l-b
+     - with ``-routability_target_rc_metric 0.9``
+     - 37
+     - +18.3 ps
+
+Neither was kept. The placer's own estimate left the top 1% of routing
+demand at 1.09 of its target in route-9l and at 1.17 in groute-9l-b, so
+swelling cells more spread the crossbar without thinning it. Detailed
+routing of route-9l ended with no marker, and the overflow stays open.
