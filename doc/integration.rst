@@ -114,6 +114,19 @@ The lane pins give the PHY at least 600 ps of setup and of hold to the rising
 edge of ``lane<n>_clk``. The chip routes each lane's data, valid and clock as a
 matched group so that this window survives to the PHY.
 
+Lane window
+-----------
+
+The PHY captures each lane on the rising edge of ``lane<n>_clk``. The data
+and valid of a lane change on the falling edge of the forwarded clock, and the
+block is built to hold them at least 600 ps before and after each rising edge
+at both SS and FF, with the derates and uncertainty of the constraints. The
+worst pins of each lane, read by ``make pin-timing`` on the final layout, are
+in the README's table and in the pin-timing record. At SS the window is met
+within a few picoseconds, and in some layouts a lane misses setup by up to
+3 ps. The chip's routing of each lane must keep data, valid and clock matched
+to within the margin that the PHY allows beyond the 600 ps.
+
 MAC rules
 ---------
 
@@ -205,7 +218,11 @@ Hand-off views
 
 ``make views`` writes the views of ``fetx`` from the final database to
 ``build/fetx/views``. The Liberty models and the abstract are generated files
-and are rebuilt whenever the final layout or the constraints change.
+and are rebuilt whenever the final layout or the constraints change. The
+small views (the three models, the abstract and the three constraint files)
+are also committed in ``views/`` by ``make views-commit``, and a whole
+sign-off run compares them with the ones just built. GDS, netlist and SPEF
+are built by make and are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -370,3 +387,16 @@ places the port budgets up to about 10 ps apart from it (the reference latency
 of ``mac_valid`` at SS is 300.6 ps in OpenROAD and 290.1 ps in the router).
 Reset, scan and test ports, the shift mode, the minimum period and pulse width
 arcs, and antenna data of the abstract are not checked.
+
+Known limits
+------------
+
+* The block holds eight client contexts (``CLIENTS`` = 8), the smallest
+  count that the requirements accept, and is sized for it (about 117,000
+  cells after synthesis, see the sizing document).
+* Timing into and out of ``fakeregfile_128x64`` rests on its typical-only
+  model with a derate, so figures on those paths and the static drop are
+  estimates.
+* The lane window at SS is met only within a few picoseconds and is not
+  signed off (see Lane window).
+* The idle power ratio is above its 18% target (see the README).

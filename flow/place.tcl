@@ -174,6 +174,31 @@ if {[llength [lsort -unique $scan_clock_kept]] != 3} {
 puts "place: scan_clk kept up to [join [lsort -unique $scan_clock_kept] {, }]"
 
 global_placement -timing_driven -skip_initial_place -density $place_density
+
+# input buffers go back to their pins. timing-driven placement drew some of them 30 to 45 um toward
+# their loads (route-9l), and the block's timing model, which lumps a port's wire into its pin
+# capacitance, then read those inputs up to 2.6 ps slower than the routed block
+set core [$block getCoreArea]
+set moved 0
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads [[$port getNet] getITerms]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]] || [$buffer isDoNotTouch]} {
+    continue
+  }
+  set pin [$port getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  incr moved
+}
+puts "place: $moved input buffers moved to their pins"
 estimate_parasitics -placement
 
 repair_design_test_free

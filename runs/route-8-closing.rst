@@ -194,3 +194,9 @@ Neither was kept. The placer's own estimate left the top 1% of routing
 demand at 1.09 of its target in route-9l and at 1.17 in groute-9l-b, so
 swelling cells more spread the crossbar without thinning it. Detailed
 routing of route-9l ended with no marker, and the overflow stays open.
+
+Route-9o (commit 3475aec with the input buffers kept at their pins) ends
+global routing 53 tracks over, on the same two spots. Its placement differs
+from route-9l everywhere, so the change of 20 tracks is the spread of one
+layout to the next rather than an effect of the west-edge buffers, none of
+whose gcells is over.

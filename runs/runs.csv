@@ -37,3 +37,4 @@ route-9i,6ccd3aa,final,8,117157,138576,16.5,0.0,12.8,15,0,30243,runs/pin-timing.
 route-9j,202addb*,final,8,118852,,34.1,0.0,not read,1104,0,,runs/idle-power.rst
 route-9k,0f3cc80,final,8,118852,143163,39.1,0.0,not read,42,0,,runs/pin-timing.rst
 route-9l,f5e2ed2*,final,8,118852,140987,48.9,0.0,8.2,33,0,30476,runs/pin-timing.rst
+route-9o,3475aec*,final,8,118852,,37.0,0.0,4.6,53,0,,runs/route-8-closing.rst

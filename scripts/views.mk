@@ -10,7 +10,7 @@ VIEW_MODELS := $(VIEW_CORNERS:%=$(VIEW_DIR)/fetx_%.lib)
 VIEW_FILES := $(VIEW_MODELS) $(VIEW_DIR)/fetx.lef $(VIEW_DIR)/fetx.v $(VIEW_DIR)/fetx.spef $(VIEW_DIR)/fetx.gds \
   $(SDC_FILES:constraints/%=$(VIEW_DIR)/%)
 
-.PHONY: views views-check views-selftest
+.PHONY: views views-check views-selftest views-commit
 
 # hand-off views: timing models one corner a session, the abstract, and the routed netlist, parasitics,
 # constraints and GDS beside them
@@ -26,18 +26,18 @@ $(VIEW_SDC_DIR)/fetx_func.sdc: $(SDC_FILES)
 	  echo "FAIL views: constraints/fetx_ports.sdc no longer drives all inputs with one set_driving_cell, so the clock ports keep a driver"; \
 	  rm -f $@; exit 1; fi
 
-$(VIEW_MODELS): $(VIEW_DIR)/fetx_%.lib: $(BUILD)/final/fetx.odb $(VIEW_SDC_DIR)/fetx_func.sdc flow/views.tcl flow/libraries.tcl
+$(VIEW_MODELS): $(VIEW_DIR)/fetx_%.lib: $(BUILD)/final/fetx.odb $(BUILD)/final/fetx.spef $(VIEW_SDC_DIR)/fetx_func.sdc flow/views.tcl flow/libraries.tcl
 	@mkdir -p $(@D)
 	VIEW_STEP=$* $(PNR) -log $(VIEW_DIR)/views_$*.log flow/views.tcl
 	@test -s $@ || { echo "FAIL views: no model $@"; exit 1; }
 
-$(VIEW_DIR)/fetx.lef: $(BUILD)/final/fetx.odb flow/views.tcl
+$(VIEW_DIR)/fetx.lef: $(BUILD)/final/fetx.odb $(BUILD)/final/fetx.def flow/views.tcl
 	@mkdir -p $(@D)
 	VIEW_STEP=abstract $(PNR) -log $(VIEW_DIR)/views_abstract.log flow/views.tcl
 	@test -s $@ || { echo "FAIL views: no abstract $@"; exit 1; }
 
 # the flow extracts with the one set of rules that ASAP7 has, so one SPEF serves every corner
-$(VIEW_DIR)/fetx.v $(VIEW_DIR)/fetx.spef: $(VIEW_DIR)/%: $(BUILD)/final/fetx.odb
+$(VIEW_DIR)/fetx.v $(VIEW_DIR)/fetx.spef: $(VIEW_DIR)/%: $(BUILD)/final/fetx.odb $(BUILD)/final/fetx.def
 	@mkdir -p $(@D)
 	cp $(BUILD)/final/$* $@
 
@@ -47,7 +47,14 @@ $(VIEW_DIR)/fetx.gds: $(BUILD)/final/fetx.gds
 
 $(VIEW_DIR)/fetx_%.sdc: constraints/fetx_%.sdc
 	@mkdir -p $(@D)
-	cp $< $@
+	{ echo "# copy of $< for integration, written by make views"; cat $<; } > $@
+
+# the small views are committed in views/, and sign-off compares them with the ones just built
+VIEW_COMMITTED := $(VIEW_MODELS) $(VIEW_DIR)/fetx.lef $(SDC_FILES:constraints/%=$(VIEW_DIR)/%)
+
+views-commit: $(VIEW_COMMITTED)
+	@mkdir -p views
+	cp $(VIEW_COMMITTED) views/
 
 # read-back checks; a session passes only on status 0 with its PASS line
 define views_verdict
@@ -70,8 +77,10 @@ $(VIEW_CHECK_DIR)/abstract.log: $(VIEW_DIR)/fetx.lef $(VIEW_DIR)/fetx.v
 	@VIEW_LEF=$(VIEW_DIR)/fetx.lef VIEW_NETLIST=$(VIEW_DIR)/fetx.v VIEW_DEF=$(BUILD)/final/fetx.def \
 	  $(VIEW_RUN) scripts/check_views_abstract.tcl > $@ 2>&1; $(views_verdict)
 
-# figures of the flat design, timed as the model was written
-$(VIEW_CHECK_DIR)/flat_%.txt: $(BUILD)/final/fetx.odb $(VIEW_SDC_DIR)/fetx_func.sdc scripts/views_flat_timing.tcl scripts/views_figures.tcl flow/libraries.tcl
+# figures of the flat design, timed as the model was written. the parasitics stand beside the
+# database, because a run with -o on the final database would otherwise keep the figures of an
+# older layout
+$(VIEW_CHECK_DIR)/flat_%.txt: $(BUILD)/final/fetx.odb $(BUILD)/final/fetx.spef $(VIEW_SDC_DIR)/fetx_func.sdc scripts/views_flat_timing.tcl scripts/views_figures.tcl flow/libraries.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
 	@VIEW_CORNER=$* VIEW_FIGURES=$@ $(PNR) -log $(@D)/flat_$*.log scripts/views_flat_timing.tcl > /dev/null 2>&1; \
