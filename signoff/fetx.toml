@@ -105,3 +105,15 @@ reason = "the slave refuses writes to DROP_OTHER and LANE_STATUS and keeps ID an
 module = "fetx_counters"
 text = ["if (read_client[CLIENT_BITS-1:4] == 2'(g)) begin"]
 reason = "with CLIENTS = 8 there is one read group and the slave refuses client numbers of 8 and above, so the group compare is always true"
+
+[[rebuilt]]
+committed = "views/fetx_*.lib"
+built = "build/fetx/views/fetx_*.lib"
+
+[[rebuilt]]
+committed = "views/fetx.lef"
+built = "build/fetx/views/fetx.lef"
+
+[[rebuilt]]
+committed = "views/fetx_*.sdc"
+built = "build/fetx/views/fetx_*.sdc"
