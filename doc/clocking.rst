@@ -115,7 +115,8 @@ The core root mux drives the four branch gates (encoder, writer with banks,
 refill with read-ahead queues, counters) and the ungated branch of the
 placement and lane FIFO write side directly, with no root buffer between them.
 Each branch gate takes the place of a tree level. The ungated branch also
-feeds the payload gates of the lane FIFOs and two gates in the core registers
+feeds the payload and type gates of the lane FIFOs, the region gate of the
+writer, the client gate of the placement and two gates in the core registers
 (see Clock gates below). Clock buffers and gates are LVT or SLVT cells. The
 insertion budget at the slow corner is:
 
@@ -176,6 +177,23 @@ places these gates, each a ``fetx_clock_gate``:
      - a payload block is written at any of the five write positions while
        the write side runs
      - the 64 payload words of lane FIFO ``n``
+   * - ``g_lane[n].u_fifo.g_type_row[r].u_type_gate``
+     - core root, ungated branch
+     - a write into row ``r`` carries a type code unlike the one stored
+     - the eight type codes of row ``r`` (blocks 8r to 8r+7) of lane FIFO ``n``
+   * - ``u_writer.u_region_gate``
+     - core root, ungated branch
+     - a word in either writer stage, ingress active, a fetch, a bounds write
+       request, or a flush in either of its two cycles
+     - base, size, tail, fill, free count and tail-end flag of every client,
+       and the flush registers
+   * - ``u_read_path.u_placement.u_client_gate``
+     - core root, ungated branch
+     - a clear, a flush or a read under way, or any client with a region
+       fill, a distance, a decided block, a refill count, a read flag or a
+       fill mask
+     - the per-client state of the placement, its refill counts, read flags
+       and fill masks
    * - ``u_regs.u_core_regs.u_config_gate``
      - core root, ungated branch
      - a register write is taken
@@ -186,23 +204,32 @@ places these gates, each a ``fetx_clock_gate``:
      - the writer answers a bounds write
      - the region shadow read back through ``REGION``
 
-The block type codes, pointers and handshake flops of each lane FIFO stay on
-the ungated branch, because every idle block writes a type code. In the core
-registers the request and response state and the read pipeline stay ungated
-as well, since they change in cycles without a write. In idle the payload is
-written only for overhead blocks and the registers not at all, so these gates
-stay shut nearly every cycle and their subtrees, with the gates that
-synthesis infers below them, stop toggling.
+The pointers and handshake flops of each lane FIFO stay on the ungated
+branch. So do the threshold flags of the writer, because ``DELETE_THRESHOLD``
+can change while no traffic flows, and the done and ok flags of the bounds
+write, which fall in the cycle after the request. In the core registers the
+request and response state and the read pipeline stay ungated as well, since
+they change in cycles without a write. In idle the payload is written only
+for overhead blocks, every other block rewrites the idle code already stored,
+no client has a fill and the registers are not written, so these gates stay
+shut nearly every cycle and their subtrees, with the gates that synthesis
+infers below them, stop toggling.
 
 The enables are same-cycle enables. Each is computed in the cycle before the
-edge that writes, and the gate passes that very edge, so waking costs no
-cycle. The gates sit close to the root and get their clock about 200 ps ahead
-of the flops they feed. An enable therefore has the core period less that
-200 ps to reach its gate, and each is kept a few gates deep from registers.
-The payload enable is taken from the registered write valids and types ahead
-of the rotation onto the write lanes. The configuration enable is the request
-valid and write flags of the handshake, and the shadow enable the wait flag of
-the bounds write and the writer's registered done flag.
+edge that writes, and the gate passes that very edge, so waking costs no cycle
+at any gate in the table. The gates sit close to the root and get their clock
+about 200 ps ahead of the flops they feed. An enable therefore has the core
+period less that 200 ps to reach its gate, and each is kept a few gates deep
+from registers. The payload enable is taken from the registered write valids
+and types ahead of the rotation onto the write lanes. The configuration enable
+is the request valid and write flags of the handshake, and the shadow enable
+the wait flag of the bounds write and the writer's registered done flag. The
+type enable is the deepest, because it compares each rotated write code with
+the stored one. The region enable takes the ingress active flag in place of
+the charge, which depends on the region free count and is decided late in the
+cycle. The client enable is an OR of about 250 register bits. On the routed
+layout of route-9n every enable meets setup at SS with 67 ps or more, the type
+enables being the tightest.
 
 Launch cells
 ~~~~~~~~~~~~

@@ -223,7 +223,9 @@ and every model test passes. The flow steps have not been signed off.
      - A payload gate in each lane FIFO and gates for the core configuration
        registers and region shadow, each with a same-cycle enable.
      - ``make idle-power`` with ``+test=idle_standard``
-     - fail: 22.5% (route-9j), 36.2% before the gates (route-8w)
+     - pass: 16.4% (route-9n) with row gates on the lane FIFO type codes
+       and gates on the writer's region state and the placement's client
+       state; 22.5% (route-9j) and 36.2% (route-8w) before them
    * - C10
      - After the FIFO payload gates, the lane launch registers were clocked
        about 80 ps ahead of the mean ``scan_clk`` arrival in shift mode, and

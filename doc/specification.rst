@@ -568,16 +568,22 @@ Clocks and resets
 scan mux behind ``fetx_clock_mux`` that selects ``scan_clk`` while
 ``test_mode`` is high. The core root drives four branch gates (encoder, writer
 with banks, refill with read-ahead queues, counters), each behind
-``fetx_clock_gate``. The placement and the lane FIFO write side stay on the
-ungated branch, except for registers behind gates of their own on that branch.
-The payload words of each lane FIFO are clocked only in cycles that write a
-payload block, the core configuration registers (calendars, ``CAL_SELECT``,
+``fetx_clock_gate``. The writer's region state, the placement and the lane
+FIFO write side stay on the ungated branch, except for registers behind gates
+of their own on that branch. The payload words of each lane FIFO are clocked
+only in cycles that write a payload block, and each row of eight type codes
+only in cycles that change one of its codes. The writer's region state and
+flush registers are clocked only in cycles with a word in the writer, ingress
+activity, a fetch, a bounds write request or a flush. The per-client state of
+the placement is clocked only while a region holds a fill, a client has
+blocks decided, a refill counted or a read in flight, or a clear or flush is
+under way. The core configuration registers (calendars, ``CAL_SELECT``,
 ``LANE_ENABLE``, the AM and overhead settings, ``GROUP_ID`` and
-``DELETE_THRESHOLD``) only in cycles that take a register write, and the region
-shadow only in cycles that complete a bounds write. The enables act in the
-cycle they are computed, so a gated register is written at the same edge as it
-would be on the ungated branch. Each lane clock ``lane<n>_tx`` comes from its
-own gate on ``phy_tx_clk``. ``fetx_clock_gate`` is an ``ICGx4`` cell and
+``DELETE_THRESHOLD``) are clocked only in cycles that take a register write,
+and the region shadow only in cycles that complete a bounds write. The enables
+act in the cycle they are computed, so a gated register is written at the same
+edge as it would be on the ungated branch. Each lane clock ``lane<n>_tx``
+comes from its own gate on ``phy_tx_clk``. ``fetx_clock_gate`` is an ``ICGx4`` cell and
 ``fetx_clock_mux`` an ``AO22x2`` cell, both SLVT, because the kit has no clock
 mux cell.
 

@@ -58,8 +58,12 @@ module fetx_lane_fifo
   logic [1:0]                    lane_type [ROTATE_LANES];
   logic [BLOCK_BITS-1:0]         lane_payload [ROTATE_LANES];
   logic [SLOT_BITS-ROTATE_BITS-1:0] lane_row [ROTATE_LANES];
+  logic [WALK_WIDTH-1:0]         payload_valid;
+  logic [BLOCK_BITS-1:0]         payload_data [WALK_WIDTH];
   logic                          payload_write;
   logic                          payload_clk;
+  logic [ROWS-1:0]               type_change;
+  logic [ROWS-1:0]               type_clk;
 
   // read side as seen by the write side
   logic                          rd_needs_seen;
@@ -157,6 +161,19 @@ module fetx_lane_fifo
   assign wr_pointer_next = wr_request_next ? '0 : wr_pointer + wr_accepted;
   assign wr_space = LANE_FIFO_PTR_BITS'(LANE_FIFO_BLOCKS) - (wr_pointer - {rd_seen, 1'b0});
 
+  // Only payload blocks pass their data to the rotation, and other positions
+  // present zero. The idle and error words are never stored, and without this
+  // the rotation moves the held words of the write inputs past every payload
+  // register once a cycle in idle.
+  always_comb begin
+    for (int position = 0; position < WALK_WIDTH; position++) begin
+      payload_valid[position] = wr_valid[position] && wr_type[position*2 +: 2] == TYPE_PAYLOAD;
+      payload_data[position] = payload_valid[position] ? wr_data[position*BLOCK_BITS +: BLOCK_BITS] : '0;
+    end
+  end
+
+  assign payload_write = payload_valid != '0;
+
   // The five inputs are rotated onto eight write lanes by the low pointer
   // bits, so each slot takes data from one lane only and needs no mux.
   always_comb begin
@@ -168,7 +185,7 @@ module fetx_lane_fifo
         if (wr_pointer[ROTATE_BITS-1:0] == ROTATE_BITS'(lane - position)) begin
           lane_valid[lane] = wr_running && wr_valid[position];
           lane_type[lane] = wr_type[position*2 +: 2];
-          lane_payload[lane] = wr_data[position*BLOCK_BITS +: BLOCK_BITS];
+          lane_payload[lane] = payload_data[position];
         end
       end
       // a lane below the pointer's low bits lands in the next row
@@ -177,22 +194,33 @@ module fetx_lane_fifo
     end
   end
 
-  always_ff @(posedge wr_clk) begin
+  // A type row is clocked only when a write changes one of its codes. Idle
+  // blocks rewrite the code already held, so in idle the rows stay shut.
+  always_comb begin
     for (int row = 0; row < ROWS; row++) begin
+      type_change[row] = 1'b0;
       for (int lane = 0; lane < ROTATE_LANES; lane++) begin
-        if (lane_valid[lane] && lane_row[lane] == (SLOT_BITS-ROTATE_BITS)'(row)) begin
-          block_type[row*ROTATE_LANES + lane] <= lane_type[lane];
+        if (lane_valid[lane] && lane_row[lane] == (SLOT_BITS-ROTATE_BITS)'(row)
+            && lane_type[lane] != block_type[row*ROTATE_LANES + lane]) begin
+          type_change[row] = 1'b1;
         end
       end
     end
   end
 
-  // payload gate
-  always_comb begin
-    payload_write = 1'b0;
-    for (int position = 0; position < WALK_WIDTH; position++) begin
-      if (wr_valid[position] && wr_type[position*2 +: 2] == TYPE_PAYLOAD) begin
-        payload_write = 1'b1;
+  for (genvar row = 0; row < ROWS; row++) begin : g_type_row
+    fetx_clock_gate u_type_gate (
+      .clk       (wr_clk),
+      .enable    (type_change[row] || wr_reset),
+      .scan_en   (scan_en),
+      .gated_clk (type_clk[row])
+    );
+
+    for (genvar lane = 0; lane < ROTATE_LANES; lane++) begin : g_code
+      always_ff @(posedge type_clk[row]) begin
+        if (lane_valid[lane] && lane_row[lane] == (SLOT_BITS-ROTATE_BITS)'(row)) begin
+          block_type[row*ROTATE_LANES + lane] <= lane_type[lane];
+        end
       end
     end
   end

@@ -3,6 +3,7 @@ module fetx_placement
 (
   input  logic                                    clk,
   input  logic                                    reset,
+  input  logic                                    scan_en,
 
   input  logic                                    group_valid,
   input  logic [WALK_WIDTH-1:0]                   group_assigned,
@@ -160,6 +161,8 @@ module fetx_placement
   logic [CLIENTS-1:0]                       ended;
   logic [CLIENTS-1:0]                       cleared;
   logic [CLIENTS-1:0]                       flushed;
+  logic                                     client_busy;
+  logic                                     client_clk;
 
   // flush
   logic                                     flush_pending;
@@ -409,7 +412,26 @@ module fetx_placement
   assign select_number = reserve_any ? reserved_number : background_number;
   assign select_valid = |select_client;
 
-  always_ff @(posedge clk) begin
+  // The client state holds still while no region has a fill and no client
+  // has a block decided, a refill pending or a read in flight, and while no
+  // clear or flush arrives. The enable reads registers only.
+  always_comb begin
+    client_busy = client_clear_valid || flush_pending || flush_accept || read_load != '0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      client_busy = client_busy || region_fill[c*FILL_BITS +: FILL_BITS] != '0 || distance[c] != '0
+                 || outstanding[c] || pending_count[c] != '0 || pending_two[c] != '0
+                 || read_seen[c] || read_seen_end[c] || fill_mask[c];
+    end
+  end
+
+  fetx_clock_gate u_client_gate (
+    .clk       (clk),
+    .enable    (client_busy || reset),
+    .scan_en   (scan_en),
+    .gated_clk (client_clk)
+  );
+
+  always_ff @(posedge client_clk) begin
     for (int c = 0; c < CLIENTS; c++) begin
       if (reset || !select_client[c])
         pending_count[c] <= '0;
@@ -418,7 +440,7 @@ module fetx_placement
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge client_clk) begin
     for (int c = 0; c < CLIENTS; c++) begin
       if (reset)
         pending_two[c] <= '0;
@@ -487,7 +509,7 @@ module fetx_placement
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge client_clk) begin
     for (int c = 0; c < CLIENTS; c++) begin
       if (reset || cleared[c]) begin
         distance[c] <= '0;
@@ -521,7 +543,7 @@ module fetx_placement
   end
 
   // the type of the last block read out is applied a cycle after the read
-  always_ff @(posedge clk) begin
+  always_ff @(posedge client_clk) begin
     if (reset) begin
       read_seen <= '0;
       read_seen_end <= '0;
@@ -573,7 +595,7 @@ module fetx_placement
   // the region fill of a flushed client is stale until the tail is back;
   // the client has no position on its way, so only the background refill
   // needs the mask
-  always_ff @(posedge clk) begin
+  always_ff @(posedge client_clk) begin
     for (int c = 0; c < CLIENTS; c++) begin
       if (reset)
         fill_mask[c] <= 1'b0;

@@ -4,6 +4,7 @@ module fetx_read_path
   input  logic                                       clk,
   input  logic                                       ref_clk,
   input  logic                                       reset,
+  input  logic                                       scan_en,
 
   input  logic [CLIENTS*7-1:0]                       region_base,
   input  logic [CLIENTS*REGION_UNIT_BITS-1:0]        region_size,
@@ -141,6 +142,7 @@ module fetx_read_path
   fetx_placement u_placement (
     .clk                 (clk),
     .reset               (reset),
+    .scan_en             (scan_en),
     .group_valid         (group_valid),
     .group_assigned      (group_assigned),
     .group_overhead      (group_overhead),

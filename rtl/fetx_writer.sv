@@ -4,6 +4,7 @@ module fetx_writer
   input  logic                                clk,
   input  logic                                free_clk,
   input  logic                                reset,
+  input  logic                                scan_en,
 
   input  logic                                word_valid,
   input  logic [CLIENT_BITS-1:0]              word_client,
@@ -16,6 +17,7 @@ module fetx_writer
   input  logic                                charge_valid,
   input  logic [CLIENT_BITS-1:0]              charge_client,
   input  logic [CHARGE_BITS-1:0]              charge_blocks,
+  input  logic                                ingress_active,
 
   input  logic [FILL_BITS-1:0]                delete_threshold,
 
@@ -126,6 +128,10 @@ module fetx_writer
   logic                        region_charged;
   logic                        region_accept;
   logic                        accepted;
+
+  // region clock
+  logic                        region_enable;
+  logic                        region_clk;
 
   assign active = word_valid || stage_valid;
 
@@ -304,15 +310,28 @@ module fetx_writer
     end
   end
 
+  // The region state and the flush registers move only with a word, a
+  // charge, a fetch, a bounds write or a flush. The ingress activity stands
+  // in for the charge, which is decided too late in the cycle for the gate.
+  assign region_enable = reset || active || ingress_active || fetch_valid || region_wr_valid
+                      || tail_back_valid || rewind_valid;
+
+  fetx_clock_gate u_region_gate (
+    .clk       (free_clk),
+    .enable    (region_enable),
+    .scan_en   (scan_en),
+    .gated_clk (region_clk)
+  );
+
   // a bounds write in the same cycle wins
-  always_ff @(posedge free_clk) begin
+  always_ff @(posedge region_clk) begin
     if (reset)
       rewind_valid <= 1'b0;
     else
       rewind_valid <= tail_back_valid && !(region_accept && region_wr_client == tail_back_client);
   end
 
-  always_ff @(posedge free_clk) begin
+  always_ff @(posedge region_clk) begin
     rewind_client <= tail_back_client;
     rewind_tail <= flush_tail;
     rewind_size <= flush_size;
@@ -374,7 +393,7 @@ module fetx_writer
     assign fill_term = flushed ? FREE_BITS'(fill[c]) : '0;
     assign free_sum = free_blocks[c] + fill_term + FREE_BITS'(signed'(delta));
 
-    always_ff @(posedge free_clk) begin
+    always_ff @(posedge region_clk) begin
       if (reset) begin
         base[c] <= '0;
         size[c] <= '0;

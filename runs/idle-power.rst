@@ -49,7 +49,44 @@ the root, tried on the CTS stage of route-8w, removed only 0.7 of about
 
 Route-9j, commit 202addb with the RTL gates of commit a73dfbb (a payload gate
 in each lane FIFO, gates for the core configuration registers and the region
-shadow) and a global-route setting that was not kept: 22.5%.
+shadow) and a global-route setting that was not kept: 22.5%. The ungated core
+tree fell from 14.2 to 3.36 mW idle, and full load fell by 12.6 mW as well,
+most of it the same clock tree. After the tree, the largest idle consumers
+were the walk (1.28 mW), each lane FIFO (1.20 to 1.25 mW), the placement
+(1.16 mW), the writer (0.88 mW, registers) and the select (0.81 mW).
+
+Route-9m, commit f5e2ed2, the same RTL on the present flow: 23.8% (idle
+17.88 mW, full load 75.18 mW), with 4.41 mW in the ungated core tree. Its
+cell figures put the lane FIFOs' idle power less on the type codes than the
+unit breakdown suggested. Of about 1.2 mW per FIFO, the 128 type code flops
+took 0.20 mW, clocked every cycle while each idle block rewrote the idle code
+they held. The payload flops took 0.34 mW without a clock edge, on their data
+pins, and the write-side logic 0.50 mW, most of it the rotation onto the write
+lanes. The five write words hold whatever the select stage loaded last, and
+as the pointer moves, the rotation sweeps them across the eight write lanes
+every cycle, each lane feeding eight rows of 65 flops. Most of the writer's
+0.84 mW was its region state and flush registers, about 470 flops on the
+ungated branch that do not change in idle, and the per-client state of the
+placement added 0.39 mW in the same way. The ungated core tree drove 1,921
+flops and 213 gates through 393 buffers, and these three groups were about
+1,200 of the flops.
+
+Route-9n, commit f5e2ed2 with the new gates: 16.4% (idle 11.89 mW, full load
+72.33 mW). Each row of eight type codes has a gate that opens only for a write
+that changes a stored code, and the writer's region state and flush registers
+and the per-client state of the placement have a gate each (see Lantana-FETX
+clocking and constraints, Clock gates). Every write position that does not
+carry a payload block presents zero to the rotation, so the rotation and the
+payload data pins stay still in idle. The ungated core tree now drives 756
+flops and 247 gates through 177 buffers. A layout with only the type and
+region gates read 20.5% (idle 15.28 mW, full load 74.42 mW).
+
+The ports are unchanged cycle for cycle. Every bench test at seeds 1 to 5
+gave the same values on every output, sampled after every edge of the three
+clocks, as f5e2ed2, and the routed netlist of route-9n is equivalent to the
+RTL. Neither layout has a setup or hold failure. The worst core clock slack
+at SS is 39 ps in both, and the enables of the new gates keep at least 67 ps,
+the type gates being the tightest.
 
 .. list-table:: Standard-cell power, mW, TT
    :header-rows: 1
@@ -69,14 +106,48 @@ shadow) and a global-route setting that was not kept: 22.5%.
      - 16.58
      - 73.62
      - 22.5%
+   * - route-9m
+     - 6.56 / 5.67 / 5.64
+     - 17.88
+     - 75.18
+     - 23.8%
+   * - route-9n
+     - 3.24 / 4.66 / 3.99
+     - 11.89
+     - 72.33
+     - 16.4%
 
-The ungated core tree fell from 14.2 to 3.36 mW idle, and full load fell by
-12.6 mW as well, most of it the same clock tree. Largest idle consumers of route-9j by
-unit: the ungated core tree 3.36, the walk 1.28, each lane FIFO 1.20 to 1.25
-(mostly the type codes written with every idle block), the placement 1.16,
-the writer 0.88 (registers), the select 0.81 and each lane launch 0.69 to
-0.81 mW. Reaching 18% needs about 3.3 mW less in idle. The writer's
-registers and the lane FIFOs' type codes are the next candidates.
+.. list-table:: Idle power by unit, mW, TT
+   :header-rows: 1
+
+   * - Unit
+     - route-9m
+     - route-9n
+   * - ungated core tree
+     - 4.41
+     - 2.82
+   * - each lane FIFO
+     - 1.19 to 1.26
+     - 0.44 to 0.45
+   * - placement
+     - 1.20
+     - 0.84
+   * - writer
+     - 0.88
+     - 0.07
+   * - walk
+     - 1.32
+     - 1.34
+   * - select
+     - 0.84
+     - 0.85
+   * - each lane launch
+     - 0.70 to 0.81
+     - 0.69 to 0.79
+
+Full load fell by 2.9 mW as well, 1.7 mW of it in the ungated core tree. The
+largest idle consumers left are the ungated core tree, the walk, the select
+and the lane launches, which all move with the idle blocks themselves.
 
 The figures rest on the typical-only SRAM model for the clock pins of the
 macros and are estimates. Not measured: the ratio at SS or FF.
