@@ -116,6 +116,11 @@ the type gates being the tightest.
      - 11.89
      - 72.33
      - 16.4%
+   * - route-9q
+     - 3.24 / 4.57 / 4.10
+     - 11.91
+     - 72.59
+     - 16.4%
 
 .. list-table:: Idle power by unit, mW, TT
    :header-rows: 1
@@ -144,6 +149,11 @@ the type gates being the tightest.
    * - each lane launch
      - 0.70 to 0.81
      - 0.69 to 0.79
+
+Route-9q is the layout of a clean clone of commit 89a9dd5, which carries
+these gates together with the ``scan_clk`` delay and the input buffers kept at
+their pins, built at eight threads. ``make idle-power`` on it, with the same
+bench runs, seed and window, reads 16.4% (idle 11.91 mW, full load 72.59 mW).
 
 Full load fell by 2.9 mW as well, 1.7 mW of it in the ungated core tree. The
 largest idle consumers left are the ungated core tree, the walk, the select
