@@ -249,6 +249,13 @@ one. With every launch cell SLVT that edge lay 24 ps late against the middle
 of the data at SS and 16 ps at FF (run route-9b). The slower data cells move
 the data by about as much at each corner (route-9f).
 
+With those cells the window still sat a few picoseconds early at SS in every
+layout from route-9i to route-9q, hold above setup on each lane. The final
+stage therefore sets the forwarded clock's inverter to ``INVx2`` LVT, the
+data's cell, on the routed layout. The two cells share footprint and pins, so
+no wire changes, and the rising edge moves about 2.5 ps later at SS and 1 ps
+at FF (route-9r).
+
 The 132 data registers, the valid register and both toggle registers of a
 lane hang on a tree of their own, built by ``flow/clock_lanes.tcl`` after the
 tree builder: a centre buffer on the lane gate's output drives one

@@ -196,9 +196,11 @@ and every model test passes. The flow steps have not been signed off.
      - serious
      - The launch and toggle registers of a lane hang on a two-level tree
        built by script, the forwarded clock's launch cells are SLVT and the
-       data's LVT, and ``scan_clk`` is held low in func.
-     - ``make pin-timing``, runs/lane-window.rst
-     - fail: SS setup -0.2 to -2.5 ps on lanes 0 to 2, FF passes (route-9i)
+       data's LVT, ``scan_clk`` is held low in func, and the final stage sets
+       the forwarded clock's inverter to LVT on the routed layout.
+     - ``make pin-timing``, sign-off's slack check, runs/pin-timing.rst
+     - pass: every lane at SS and FF, SS setup +1.2 ps and hold +1.8 ps or
+       more (route-9r); SS setup -0.2 to -2.5 ps before the trim (route-9i)
    * - C7
      - The shift-hold stage added 12,408 hold buffers, 3.1% of the area, on
        chain hops that stitching by location had laid against the clock.
@@ -223,7 +225,7 @@ and every model test passes. The flow steps have not been signed off.
      - A payload gate in each lane FIFO and gates for the core configuration
        registers and region shadow, each with a same-cycle enable.
      - ``make idle-power`` with ``+test=idle_standard``
-     - pass: 16.4% (route-9n) with row gates on the lane FIFO type codes
+     - pass: 16.4% (route-9n and route-9q) with row gates on the lane FIFO type codes
        and gates on the writer's region state and the placement's client
        state; 22.5% (route-9j) and 36.2% (route-8w) before them
    * - C10

@@ -194,3 +194,48 @@ Setup and hold together leave 5.8 to 6.7 ps per lane at SS, so a forwarded
 clock about 4 ps later would pass every lane here. No cell choice gives that
 shift at SS without taking it from hold at FF on another layout, because the
 windows of route-9i, route-9k and route-9l moved by up to 6 ps between them.
+
+Route-9q and route-9r
+---------------------
+
+Route-9q is the layout of a clean clone of commit 89a9dd5 (the idle gates,
+the ``scan_clk`` delay and the input buffers at their pins), built at eight
+threads. Lanes 0 and 3 missed setup at SS by 0.4 and 0.2 ps, with hold of
+4.5 ps or more on every lane. In every layout from route-9i on, except
+route-9k, hold at SS exceeded setup on every lane, so the forwarded clock's
+rising edge came a little early. Commit 234296f sets the inverter of each
+forwarded clock to the data's LVT cell in the final stage, on the routed
+layout. The cell keeps its footprint and pins, so no wire changes, and the
+rest of the layout is that of route-9q. That layout is route-9r.
+
+.. list-table:: Slack (ps), ``make pin-timing``
+   :header-rows: 1
+
+   * - Lane
+     - route-9q SS setup / hold
+     - route-9r SS setup / hold
+     - route-9r FF setup / hold
+   * - 0
+     - -0.4 / +6.7
+     - +1.2 / +4.1
+     - +22.3 / +6.8
+   * - 1
+     - +2.2 / +4.5
+     - +3.9 / +1.8
+     - +22.4 / +7.1
+   * - 2
+     - +1.8 / +4.9
+     - +3.5 / +2.1
+     - +22.6 / +6.8
+   * - 3
+     - -0.2 / +5.9
+     - +2.2 / +2.9
+     - +21.6 / +6.9
+
+Every lane of route-9r meets the 600 ps window at both corners, with the
+constraints' derates and uncertainty. The worst pins are ``lane0_data[72]``
+(SS setup), ``lane1_data[96]`` (SS hold), ``lane3_data[71]`` (FF setup) and
+``lane0_data[104]`` and ``lane2_data[35]`` (FF hold). The margin left is 1.2
+to 4.1 ps at SS, less than the 6 ps by which the windows have moved between
+layouts, so a later layout can miss again, and the trim is then to be judged
+anew.

@@ -38,3 +38,6 @@ route-9j,202addb*,final,8,118852,,34.1,0.0,not read,1104,0,,runs/idle-power.rst
 route-9k,0f3cc80,final,8,118852,143163,39.1,0.0,not read,42,0,,runs/pin-timing.rst
 route-9l,f5e2ed2*,final,8,118852,140987,48.9,0.0,8.2,33,0,30476,runs/pin-timing.rst
 route-9o,3475aec*,final,8,118852,,37.0,0.0,4.6,53,0,,runs/route-8-closing.rst
+route-9p,5e20ec1,final,8,118852,144866,37.0,0.0,4.6,53,0,31234,runs/signoff-route-9r.rst
+route-9q,89a9dd5,final,8,118696,139778,36.7,0.0,not read,16,0,30453,runs/idle-power.rst
+route-9r,a414715,final,8,118696,139778,36.7,0.0,2.2,16,0,30453,runs/signoff-route-9r.rst
