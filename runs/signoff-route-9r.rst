@@ -57,7 +57,9 @@ reader keeps such an array as a memory, which it cannot map. The mutants
 check notes the same cell. Synthesis and the equivalence proofs read the
 same RTL without trouble. Declaring the array packed removes the memory, but
 synthesis then gives 120,049 cells against 118,696, so the mend needs a new
-layout and a new whole run; it is listed in signoff/pending.
+layout and a new whole run; it is listed in signoff/pending. With the packed
+declaration, a layout built at four threads passed ``signoff run --only rtl``
+(7 of 7 items); nothing else was run on it.
 
 .. list-table::
    :header-rows: 1
@@ -89,4 +91,5 @@ layout and a new whole run; it is listed in signoff/pending.
 
 runs/signoff.csv holds the figures of route-9r. The CI run of commit
 2c809b3 from a clean clone, with an empty ``HOME``, passed in 20.4 minutes
-and built a final DEF identical to that of route-9r.
+and built a final DEF identical to that of route-9r. ``make scan-shift`` and
+``make equivalence`` also pass on route-9r itself.
