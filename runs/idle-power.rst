@@ -121,6 +121,11 @@ the type gates being the tightest.
      - 11.91
      - 72.59
      - 16.4%
+   * - route-9r
+     - 3.24 / 4.57 / 4.10
+     - 11.91
+     - 72.59
+     - 16.4%
 
 .. list-table:: Idle power by unit, mW, TT
    :header-rows: 1
@@ -154,6 +159,8 @@ Route-9q is the layout of a clean clone of commit 89a9dd5, which carries
 these gates together with the ``scan_clk`` delay and the input buffers kept at
 their pins, built at eight threads. ``make idle-power`` on it, with the same
 bench runs, seed and window, reads 16.4% (idle 11.91 mW, full load 72.59 mW).
+Route-9r, the same layout with the four forwarded-clock inverters set to LVT
+in the final stage, reads the same figures to within 0.001 mW.
 
 Full load fell by 2.9 mW as well, 1.7 mW of it in the ungated core tree. The
 largest idle consumers left are the ungated core tree, the walk, the select
