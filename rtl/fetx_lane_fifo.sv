@@ -40,7 +40,7 @@ module fetx_lane_fifo
 
   // storage
   logic [BLOCK_BITS-1:0] payload [LANE_FIFO_BLOCKS];
-  logic [1:0]            block_type [LANE_FIFO_BLOCKS];
+  logic [LANE_FIFO_BLOCKS-1:0][1:0] block_type;
 
   // write side
   logic [LANE_FIFO_PTR_BITS-1:0] wr_pointer;
@@ -62,6 +62,7 @@ module fetx_lane_fifo
   logic [BLOCK_BITS-1:0]         payload_data [WALK_WIDTH];
   logic                          payload_write;
   logic                          payload_clk;
+  logic [LANE_FIFO_BLOCKS-1:0]   slot_write;
   logic [ROWS-1:0]               type_change;
   logic [ROWS-1:0]               type_clk;
 
@@ -194,14 +195,22 @@ module fetx_lane_fifo
     end
   end
 
+  // slots written this cycle
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      for (int lane = 0; lane < ROTATE_LANES; lane++) begin
+        slot_write[row*ROTATE_LANES + lane] = lane_valid[lane] && lane_row[lane] == (SLOT_BITS-ROTATE_BITS)'(row);
+      end
+    end
+  end
+
   // A type row is clocked only when a write changes one of its codes. Idle
   // blocks rewrite the code already held, so in idle the rows stay shut.
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin
       type_change[row] = 1'b0;
       for (int lane = 0; lane < ROTATE_LANES; lane++) begin
-        if (lane_valid[lane] && lane_row[lane] == (SLOT_BITS-ROTATE_BITS)'(row)
-            && lane_type[lane] != block_type[row*ROTATE_LANES + lane]) begin
+        if (slot_write[row*ROTATE_LANES + lane] && lane_type[lane] != block_type[row*ROTATE_LANES + lane]) begin
           type_change[row] = 1'b1;
         end
       end
@@ -218,7 +227,7 @@ module fetx_lane_fifo
 
     for (genvar lane = 0; lane < ROTATE_LANES; lane++) begin : g_code
       always_ff @(posedge type_clk[row]) begin
-        if (lane_valid[lane] && lane_row[lane] == (SLOT_BITS-ROTATE_BITS)'(row)) begin
+        if (slot_write[row*ROTATE_LANES + lane]) begin
           block_type[row*ROTATE_LANES + lane] <= lane_type[lane];
         end
       end
@@ -238,7 +247,7 @@ module fetx_lane_fifo
   always_ff @(posedge payload_clk) begin
     for (int row = 0; row < ROWS; row++) begin
       for (int lane = 0; lane < ROTATE_LANES; lane++) begin
-        if (lane_valid[lane] && lane_row[lane] == (SLOT_BITS-ROTATE_BITS)'(row) && lane_type[lane] == TYPE_PAYLOAD) begin
+        if (slot_write[row*ROTATE_LANES + lane] && lane_type[lane] == TYPE_PAYLOAD) begin
           payload[row*ROTATE_LANES + lane] <= lane_payload[lane];
         end
       end
