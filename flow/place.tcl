@@ -24,13 +24,45 @@ unset_case_analysis [get_ports {test_mode scan_en scan_clk}]
 buffer_ports -inputs -outputs
 set_case_analysis 0 [get_ports {test_mode scan_en scan_clk}]
 
+# synthesis sizes some lane outputs with an inverter pair behind the xor, which made half of the data
+# pins of route-10a about 16 ps later than the rest. the pair is taken out, so every lane pin has the
+# same cells behind it
+set inverter_pairs 0
+foreach port [$block getBTerms] {
+  if {![regexp {^lane[0-3]_(data|valid|clk)} [$port getName]]} {
+    continue
+  }
+  set buffer_input [[[[$port getNet] getFirstOutput] getInst] findITerm A]
+  set outer_net [$buffer_input getNet]
+  set outer [[$outer_net getFirstOutput] getInst]
+  if {![string match INV* [[$outer getMaster] getName]] || [llength [$outer_net getITerms]] != 2} {
+    continue
+  }
+  set inner_net [[$outer findITerm A] getNet]
+  set inner [[$inner_net getFirstOutput] getInst]
+  if {![string match INV* [[$inner getMaster] getName]] || [llength [$inner_net getITerms]] != 2} {
+    continue
+  }
+  set source_net [[$inner findITerm A] getNet]
+  $buffer_input disconnect
+  odb::dbInst_destroy $outer
+  odb::dbInst_destroy $inner
+  odb::dbNet_destroy $outer_net
+  odb::dbNet_destroy $inner_net
+  $buffer_input connect $source_net
+  incr inverter_pairs
+}
+puts "place: lane inverter pairs removed $inverter_pairs"
+
 # each lane pin is driven by register, inverter, xor and port buffer. data and forwarded clock get the same
 # kinds of cell, join the lane fence and are kept from repair, which would otherwise size or pad them apart.
-# the forwarded clock's cells are SLVT and the data's LVT, which puts the clock's rising edge mid-way
-# between data changes at both corners: the falling tree edge and the falling-edge toggle leave it
-# about 24 ps late at SS and 16 ps at FF when both are SLVT (route-9b)
+# the forwarded clock's registers, xor and buffer are SLVT and the rest LVT, which puts the clock's
+# rising edge mid-way between data changes at both corners. with the data's cells alone the falling
+# tree edge and the falling-edge toggle leave it about 24 ps late at SS and 16 ps at FF (route-9b).
+# with the clock's inverter SLVT too it sat early at SS from route-9i to route-9q, and the LVT
+# inverter moves it about 2.5 ps later at SS and 1 ps at FF (route-9r)
 set data_masters {SDFH SDFHx2_ASAP7_75t_L SDFL SDFLx2_ASAP7_75t_L INV INVx2_ASAP7_75t_L XOR XOR2x2_ASAP7_75t_L BUF BUFx4_ASAP7_75t_L}
-set clock_masters {SDFH SDFHx2_ASAP7_75t_SL SDFL SDFLx2_ASAP7_75t_SL INV INVx2_ASAP7_75t_SL XOR XOR2x2_ASAP7_75t_SL BUF BUFx4_ASAP7_75t_SL}
+set clock_masters {SDFH SDFHx2_ASAP7_75t_SL SDFL SDFLx2_ASAP7_75t_SL INV INVx2_ASAP7_75t_L XOR XOR2x2_ASAP7_75t_SL BUF BUFx4_ASAP7_75t_SL}
 set launch_nets {}
 set launch_insts {}
 foreach lane {0 1 2 3} {
