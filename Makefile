@@ -160,9 +160,12 @@ route-check-selftest:
 # runs, and the target fails if any did
 # (the whole run took 72 minutes at 12 jobs, with 23.5 GB resident at its peak; at 2 jobs it had
 # not finished its drc check after 80 minutes)
+# SIGNOFF_ARGS=--release holds the whole run to the release bars
+SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= $(NUM_THREADS)
 signoff: final gds views
 	@failed=0; \
-	signoff run signoff/fetx.toml --out $(BUILD)/signoff -j $(NUM_THREADS) || failed=1; \
+	signoff run signoff/fetx.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) || failed=1; \
 	for check in pin-timing clock-tree slvt-share scan-shift route-check equivalence idle-power views-check; do \
 	  $(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
