@@ -135,9 +135,15 @@ $(BUILD)/final/fetx.png: $(BUILD)/final/fetx.odb scripts/picture.tcl
 	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash scripts/picture.tcl > $(BUILD)/final/picture.log 2>&1
 
 # the README's pictures, made from the placed and the routed layouts' pictures
-doc-picture: $(BUILD)/place/fetx.png $(BUILD)/final/fetx.png
+# the routed layout's cells coloured by unit, for the README
+PYTHON_EXE ?= python3
+$(BUILD)/final/fetx_units.png: $(BUILD)/final/fetx.odb scripts/picture_units.py
+	$(PYTHON_EXE) scripts/picture_units.py $(BUILD)/final/fetx.def $@
+
+doc-picture: $(BUILD)/place/fetx.png $(BUILD)/final/fetx.png $(BUILD)/final/fetx_units.png
 	convert $(BUILD)/place/fetx.png -resize 480x480 -strip PNG8:doc/images/fetx_placed.png
 	convert $(BUILD)/final/fetx.png -resize 480x480 -strip PNG8:doc/images/fetx_routed.png
+	convert $(BUILD)/final/fetx_units.png -strip PNG8:doc/images/fetx_units.png
 
 check-floorplan: $(BUILD)/place/fetx.odb
 	CHECK_DEF=$(BUILD)/place/fetx.def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
