@@ -67,7 +67,7 @@ endef
 # no recursive make here, because a copied build is run with -o on its final database, which a
 # sub-make would not inherit, and it would then rebuild the whole flow; make -k runs every check
 VIEW_TIMING_LOGS := $(VIEW_CORNERS:%=$(VIEW_CHECK_DIR)/timing_%.log)
-VIEW_CHECK_LOGS := $(VIEW_CHECK_DIR)/abstract.log $(VIEW_TIMING_LOGS)
+VIEW_CHECK_LOGS := $(VIEW_CHECK_DIR)/abstract.log $(VIEW_CHECK_DIR)/gds.log $(VIEW_TIMING_LOGS)
 .PHONY: $(VIEW_CHECK_LOGS)
 
 views-check: $(VIEW_CHECK_LOGS)
@@ -76,6 +76,12 @@ $(VIEW_CHECK_DIR)/abstract.log: $(VIEW_DIR)/fetx.lef $(VIEW_DIR)/fetx.v
 	@mkdir -p $(@D)
 	@VIEW_LEF=$(VIEW_DIR)/fetx.lef VIEW_NETLIST=$(VIEW_DIR)/fetx.v VIEW_DEF=$(BUILD)/final/fetx.def \
 	  $(VIEW_RUN) scripts/check_views_abstract.tcl > $@ 2>&1; $(views_verdict)
+
+# the GDS read back by KLayout against the abstract: outline, cells with a drawing, pin labels
+PYTHON_EXE ?= python3
+$(VIEW_CHECK_DIR)/gds.log: $(VIEW_DIR)/fetx.gds $(VIEW_DIR)/fetx.lef
+	@mkdir -p $(@D)
+	@VIEW_GDS=$(VIEW_DIR)/fetx.gds VIEW_LEF=$(VIEW_DIR)/fetx.lef $(PYTHON_EXE) scripts/check_views_gds.py > $@ 2>&1; $(views_verdict)
 
 # figures of the flat design, timed as the model was written. the parasitics stand beside the
 # database, because a run with -o on the final database would otherwise keep the figures of an
@@ -102,8 +108,11 @@ if [ $$status -eq 0 ]; then echo "FAIL views selftest $(notdir $(basename $(1)))
 echo "PASS views selftest $(notdir $(basename $(1))): rejected"; grep '^FAIL ' $(1) | sed 's/^/  /'
 endef
 
-views-selftest: $(VIEW_DIR)/fetx.lef $(VIEW_DIR)/fetx.v $(VIEW_DIR)/fetx_slow.lib $(VIEW_CHECK_DIR)/flat_slow.txt
+views-selftest: $(VIEW_DIR)/fetx.lef $(VIEW_DIR)/fetx.v $(VIEW_DIR)/fetx.gds $(VIEW_DIR)/fetx_slow.lib $(VIEW_CHECK_DIR)/flat_slow.txt
 	@mkdir -p $(VIEW_SELFTEST)
+	@$(PYTHON_EXE) tests/cases/views_gds_damage.py $(VIEW_DIR)/fetx.gds $(VIEW_SELFTEST)/damaged.gds
+	@VIEW_GDS=$(VIEW_SELFTEST)/damaged.gds VIEW_LEF=$(VIEW_DIR)/fetx.lef $(PYTHON_EXE) scripts/check_views_gds.py > $(VIEW_SELFTEST)/gds.log 2>&1; \
+	  $(call views_expect,$(VIEW_SELFTEST)/gds.log,'no shapes' 'mac_ready' 'lane3_clk')
 	@sed -f tests/cases/views_abstract.sed $(VIEW_DIR)/fetx.lef > $(VIEW_SELFTEST)/abstract.lef
 	@VIEW_LEF=$(VIEW_SELFTEST)/abstract.lef VIEW_NETLIST=$(VIEW_DIR)/fetx.v VIEW_DEF=$(BUILD)/final/fetx.def \
 	  $(VIEW_RUN) scripts/check_views_abstract.tcl > $(VIEW_SELFTEST)/abstract.log 2>&1; \
