@@ -60,7 +60,7 @@ $(HASH_DIR)/cts.sha: $(BUILD)/place/fetx.odb $(FLOW_COMMON) flow/cts.tcl flow/cl
 $(HASH_DIR)/scan_hold.sha: $(BUILD)/cts/fetx.odb $(FLOW_COMMON) flow/scan_hold.tcl flow/scan.tcl $(wildcard $(FLOW_HOOKS)/repair_*.tcl)
 $(HASH_DIR)/groute.sha: $(BUILD)/scan_hold/fetx.odb $(FLOW_COMMON) flow/groute.tcl $(wildcard $(FLOW_HOOKS)/repair_*.tcl)
 $(HASH_DIR)/route.sha: $(BUILD)/groute/fetx.odb $(FLOW_COMMON) flow/route.tcl $(wildcard $(FLOW_HOOKS)/route_*.tcl)
-$(HASH_DIR)/scan_eco.sha: $(BUILD)/route/fetx.odb $(FLOW_COMMON) flow/scan_eco.tcl $(wildcard $(FLOW_HOOKS)/route_*.tcl $(FLOW_HOOKS)/repair_*.tcl)
+$(HASH_DIR)/scan_eco.sha: $(BUILD)/route/fetx.odb $(FLOW_COMMON) flow/scan_eco.tcl flow/scan.tcl $(wildcard $(FLOW_HOOKS)/route_*.tcl $(FLOW_HOOKS)/repair_*.tcl)
 $(HASH_DIR)/eco.sha: $(BUILD)/scan_eco/fetx.odb $(FLOW_COMMON) flow/eco.tcl $(wildcard $(FLOW_HOOKS)/route_*.tcl $(FLOW_HOOKS)/repair_*.tcl)
 $(HASH_DIR)/final.sha: $(BUILD)/eco/fetx.odb $(FLOW_COMMON) flow/final.tcl
 
@@ -134,12 +134,11 @@ $(BUILD)/place/fetx.png: $(BUILD)/place/fetx.odb scripts/picture.tcl
 $(BUILD)/final/fetx.png: $(BUILD)/final/fetx.odb scripts/picture.tcl
 	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash scripts/picture.tcl > $(BUILD)/final/picture.log 2>&1
 
-# the README's pictures, made from the placed and the routed layouts' pictures
-# the routed layout's cells coloured by unit, for the README
-PYTHON_EXE ?= python3
+# the routed layout's cells coloured by unit
 $(BUILD)/final/fetx_units.png: $(BUILD)/final/fetx.odb scripts/picture_units.py
 	$(PYTHON_EXE) scripts/picture_units.py $(BUILD)/final/fetx.def $@
 
+# the README's pictures, made from the placed and the routed layouts' pictures
 doc-picture: $(BUILD)/place/fetx.png $(BUILD)/final/fetx.png $(BUILD)/final/fetx_units.png
 	convert $(BUILD)/place/fetx.png -resize 480x480 -strip PNG8:doc/images/fetx_placed.png
 	convert $(BUILD)/final/fetx.png -resize 480x480 -strip PNG8:doc/images/fetx_routed.png
