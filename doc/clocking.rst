@@ -240,21 +240,20 @@ the forwarded clock alike: a scan flop, an inverter, the launch XOR
 the ports are buffered, places them in the lane's fence and keeps them from
 every later repair. Left to repair, the data path was sized to x4 SLVT cells
 while the clock path, which the repair treats as clock network, stayed at x1
-RVT, and the two arrived 146 ps apart at the slow corner.
+RVT, and the two arrived 146 ps apart at the slow corner. Synthesis can also
+put an inverter pair between an XOR and its port, which made half the data
+pins of route-10a 16 ps late, so placement takes such pairs out.
 
-The forwarded clock's cells are SLVT and the data's LVT. The forwarded
-rising edge comes from the falling toggle, which the tree's falling edge
-launches, and the falling edge reaches the registers later than the rising
-one. With every launch cell SLVT that edge lay 24 ps late against the middle
-of the data at SS and 16 ps at FF (run route-9b). The slower data cells move
-the data by about as much at each corner (route-9f).
-
-With those cells the window still sat a few picoseconds early at SS in every
-layout from route-9i to route-9q, hold above setup on each lane. The final
-stage therefore sets the forwarded clock's inverter to ``INVx2`` LVT, the
-data's cell, on the routed layout. The two cells share footprint and pins, so
-no wire changes, and the rising edge moves about 2.5 ps later at SS and 1 ps
-at FF (route-9r).
+The forwarded clock's register, XOR and port buffer are SLVT, and every other
+launch cell is LVT. The forwarded rising edge comes from the falling toggle,
+which the tree's falling edge launches, and the falling edge reaches the
+registers later than the rising one. With every launch cell SLVT that edge
+lay 24 ps late against the middle of the data at SS and 16 ps at FF (run
+route-9b). The slower data cells move the data by about as much at each
+corner (route-9f). With the forwarded clock's inverter SLVT as well, the
+window still sat a few picoseconds early at SS in every layout from route-9i
+to route-9q, and the LVT inverter moves the rising edge about 2.5 ps later at
+SS and 1 ps at FF (route-9r, route-10d).
 
 The 132 data registers, the valid register and both toggle registers of a
 lane hang on a tree of their own, built by ``flow/clock_lanes.tcl`` after the

@@ -195,12 +195,14 @@ and every model test passes. The flow steps have not been signed off.
        16 ps at FF. Hold at the lane pins missed by up to 30.2 ps.
      - serious
      - The launch and toggle registers of a lane hang on a two-level tree
-       built by script, the forwarded clock's launch cells are SLVT and the
-       data's LVT, ``scan_clk`` is held low in func, and the final stage sets
-       the forwarded clock's inverter to LVT on the routed layout.
+       built by script, the forwarded clock's register, XOR and buffer are
+       SLVT and every other launch cell LVT, placement takes out inverter
+       pairs that synthesis puts behind the XORs, and ``scan_clk`` is held
+       low in func.
      - ``make pin-timing``, sign-off's slack check, runs/pin-timing.rst
-     - pass: every lane at SS and FF, SS setup +1.2 ps and hold +1.8 ps or
-       more (route-9r); SS setup -0.2 to -2.5 ps before the trim (route-9i)
+     - pass: every lane at SS and FF, SS setup +0.4 ps and hold +2.5 ps or
+       more (route-10d); SS setup -16.8 ps with the inverter pairs
+       (route-10b)
    * - C7
      - The shift-hold stage added 12,408 hold buffers, 3.1% of the area, on
        chain hops that stitching by location had laid against the clock.

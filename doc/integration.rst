@@ -123,9 +123,10 @@ block is built to hold them at least 600 ps before and after each rising edge
 at both SS and FF, with the derates and uncertainty of the constraints. The
 worst pins of each lane, read by ``make pin-timing`` on the final layout, are
 in the README's table and in the pin-timing record. At SS the window is met
-by 1.2 ps or more (route-9r), which is less than the 6 ps by which it has
-moved from one layout to the next, so each new layout is checked again. The chip's routing of each lane must keep data, valid and clock matched
-to within the margin that the PHY allows beyond the 600 ps.
+by 0.4 ps or more (route-10d), which is less than the 6 ps by which it has
+moved from one layout to the next, so each new layout is checked again. The
+chip's routing of each lane must keep data, valid and clock matched to within
+the margin that the PHY allows beyond the 600 ps.
 
 MAC rules
 ---------
@@ -359,10 +360,10 @@ no derates of its own. The figures are taken for rising and falling data.
 A figure passes within 2 ps. The model's tables are interpolated over slew
 and load, and the top drives the model's pins through their lumped
 capacitance rather than the routed net, which is why the flow keeps every
-input buffer at its pin. On the final layout of route-9r the largest
-difference was 1.17 ps (``ahb_*`` outputs at SS), and at the lane pins
-0.65 ps. The table below is from route-8w. A model written with a driver on the clock ports is off by
-about 25 ps and fails.
+input buffer at its pin. On the final layout of route-10d the largest
+difference was 1.07 ps (``ahb_*`` outputs at SS), and at the lane pins
+0.62 ps. The table below is from route-8w. A model written with a driver on
+the clock ports is off by about 25 ps and fails.
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +399,6 @@ Known limits
 * Timing into and out of ``fakeregfile_128x64`` rests on its typical-only
   model with a derate, so figures on those paths and the static drop are
   estimates.
-* The lane window at SS is met by little more than a picosecond (see Lane
-  window).
+* The lane window at SS is met by 0.4 ps on lane 1 (see Lane window).
 * The idle power ratio, 16.4% of full load, was measured at the typical
   corner only.

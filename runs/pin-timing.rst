@@ -1,14 +1,148 @@
 Lane pin timing
 ===============
 
+``make pin-timing`` reads the final layout with the flow's extracted
+parasitics, one session for each corner. Slack counts the constraints' output
+delays of 600 ps against ``lane<n>_fwd``, the 5 ps setup and 8 ps hold
+uncertainty of the forwarded clocks, and the 5% derates. The raw margins leave
+out derates and uncertainty and must be at least 600 ps. The spread is the
+earliest and latest data change at a lane's pins, less the forwarded clock's
+rising edge at ``lane<n>_clk``.
+
+Route-10d
+---------
+
+Route-10d is the layout of commit db42474 (unchanged in its flow inputs up to
+the release commit), built by ``make final gds views`` at eight threads. Every
+lane pin is driven by register, inverter, xor and port buffer, with the
+forwarded clock's registers, xor and buffer SLVT and its inverter LVT
+(runs/route-10.rst).
+
+.. list-table:: Slack (ps)
+   :header-rows: 1
+
+   * - Lane
+     - Corner
+     - Worst setup
+     - Pin
+     - Worst hold
+     - Pin
+   * - 0
+     - SS
+     - +3.0
+     - ``lane0_data[79]``
+     - +2.5
+     - ``lane0_data[106]``
+   * - 1
+     - SS
+     - +0.4
+     - ``lane1_data[1]``
+     - +5.2
+     - ``lane1_data[36]``
+   * - 2
+     - SS
+     - +2.5
+     - ``lane2_data[64]``
+     - +3.6
+     - ``lane2_data[34]``
+   * - 3
+     - SS
+     - +2.5
+     - ``lane3_data[131]``
+     - +2.5
+     - ``lane3_data[98]``
+   * - 0
+     - FF
+     - +22.8
+     - ``lane0_data[79]``
+     - +6.1
+     - ``lane0_data[106]``
+   * - 1
+     - FF
+     - +19.8
+     - ``lane1_data[1]``
+     - +9.5
+     - ``lane1_data[36]``
+   * - 2
+     - FF
+     - +21.2
+     - ``lane2_data[64]``
+     - +8.3
+     - ``lane2_data[34]``
+   * - 3
+     - FF
+     - +21.5
+     - ``lane3_data[131]``
+     - +6.9
+     - ``lane3_data[98]``
+
+.. list-table:: Raw margins and spread (ps)
+   :header-rows: 1
+
+   * - Lane
+     - Corner
+     - Setup margin
+     - Hold margin
+     - Data less clock
+     - Clock latency at the pin
+   * - 0
+     - SS
+     - 610.5
+     - 617.7
+     - -22.3 to 29.5
+     - 382.2 to 405.2
+   * - 1
+     - SS
+     - 612.1
+     - 619.8
+     - -20.2 to 27.9
+     - 384.2 to 407.6
+   * - 2
+     - SS
+     - 611.7
+     - 618.0
+     - -22.0 to 28.3
+     - 382.9 to 406.6
+   * - 3
+     - SS
+     - 612.4
+     - 617.4
+     - -22.6 to 27.6
+     - 385.5 to 409.0
+   * - 0
+     - FF
+     - 630.1
+     - 618.8
+     - -21.2 to 9.9
+     - 237.8 to 253.3
+   * - 1
+     - FF
+     - 629.1
+     - 621.8
+     - -18.2 to 10.9
+     - 237.3 to 252.8
+   * - 2
+     - FF
+     - 629.1
+     - 620.6
+     - -19.4 to 10.9
+     - 235.7 to 251.4
+   * - 3
+     - FF
+     - 630.2
+     - 619.5
+     - -20.5 to 9.8
+     - 238.1 to 253.8
+
+Every lane meets the 600 ps window at both corners. The smallest margin is
+lane 1's setup at SS, 0.4 ps, which is less than the windows have moved from
+one layout to the next (up to 6 ps).
+
+Route-9i
+--------
+
 ``make pin-timing`` on the routed layout of run route-9i, built by
-``make final gds`` from a clean clone of commit 6ccd3aa, with the flow's
-extracted parasitics, one session for each corner. Slack counts the
-constraints' output delays of 600 ps against ``lane<n>_fwd``, the 5 ps setup
-and 8 ps hold uncertainty of the forwarded clocks, and the 5% derates. The
-raw margins leave out derates and uncertainty and must be at least 600 ps.
-The spread is the earliest and latest data change at a lane's pins, less the
-forwarded clock's rising edge at ``lane<n>_clk``.
+``make final gds`` from a clean clone of commit 6ccd3aa.
 
 .. list-table:: Slack (ps)
    :header-rows: 1

@@ -41,3 +41,9 @@ route-9o,3475aec*,final,8,118852,,37.0,0.0,4.6,53,0,,runs/route-8-closing.rst
 route-9p,5e20ec1,final,8,118852,144866,37.0,0.0,4.6,53,0,31234,runs/signoff-route-9r.rst
 route-9q,89a9dd5,final,8,118696,139778,36.7,0.0,not read,16,0,30453,runs/idle-power.rst
 route-9r,a414715,final,8,118696,139778,36.7,0.0,2.2,16,0,30453,runs/signoff-route-9r.rst
+route-10a,382856c,final,8,120049,,42.9,0.0,not read,not read,0,,runs/route-10.rst
+route-10b,382856c*,final,8,120049,,51.1,0.0,not read,not read,0,,runs/route-10.rst
+route-10c,db42474*,final,8,120049,142869,53.0,0.0,not read,14,0,30820,runs/route-10.rst
+route-10d,db42474,final,8,120049,139978,37.9,0.0,not read,18,0,30483,runs/route-10.rst
+route-10e,373cb10*,final,8,120049,139979,37.9,0.0,not read,18,0,30484,runs/route-10.rst
+route-10f,fb98391,final,8,120049,139979,37.9,0.0,not read,18,0,30484,runs/route-10.rst
