@@ -201,7 +201,7 @@ and every model test passes. The flow steps have not been signed off.
        low in func.
      - ``make pin-timing``, sign-off's slack check, runs/pin-timing.rst
      - pass: every lane at SS and FF, SS setup +0.4 ps and hold +2.5 ps or
-       more (route-10d); SS setup -16.8 ps with the inverter pairs
+       more (route-10f); SS setup -16.8 ps with the inverter pairs
        (route-10b)
    * - C7
      - The shift-hold stage added 12,408 hold buffers, 3.1% of the area, on
@@ -241,3 +241,24 @@ and every model test passes. The flow steps have not been signed off.
      - sign-off's slack check in shift mode
      - pass: lane pins hold by 42 ps or more at every corner (route-9l),
        fail before it (route-9k)
+   * - C11
+     - Synthesis put an inverter pair between the launch XOR and the port
+       buffer of 270 of the 532 lane data pins. Those pins were 16 ps later
+       than the rest, and SS setup at the lane pins missed by up to 16.8 ps.
+     - serious
+     - Placement takes such pairs out, so every lane pin is driven by
+       register, inverter, XOR and port buffer.
+     - ``make pin-timing``, runs/route-10.rst
+     - pass: SS setup +0.4 ps or more (route-10f); -16.8 ps with the pairs
+       (route-10b)
+   * - C12
+     - Two scan chains ended on the source flop of a lane FIFO
+       synchronizer, which then reached ``scan_out`` besides its
+       synchronizer.
+     - minor
+     - The scan ECO on the routed layout moves the latest flop of such a
+       chain that is neither a synchronizer's capture flop nor its source to
+       the chain's end.
+     - sign-off's crossings check, ``make scan-shift``
+     - pass: crossings 12 of 12 and scan shift through every chain
+       (route-10f); fail in route-10d

@@ -123,7 +123,7 @@ block is built to hold them at least 600 ps before and after each rising edge
 at both SS and FF, with the derates and uncertainty of the constraints. The
 worst pins of each lane, read by ``make pin-timing`` on the final layout, are
 in the README's table and in the pin-timing record. At SS the window is met
-by 0.4 ps or more (route-10d), which is less than the 6 ps by which it has
+by 0.4 ps or more (route-10f), which is less than the 6 ps by which it has
 moved from one layout to the next, so each new layout is checked again. The
 chip's routing of each lane must keep data, valid and clock matched to within
 the margin that the PHY allows beyond the 600 ps.
@@ -360,7 +360,7 @@ no derates of its own. The figures are taken for rising and falling data.
 A figure passes within 2 ps. The model's tables are interpolated over slew
 and load, and the top drives the model's pins through their lumped
 capacitance rather than the routed net, which is why the flow keeps every
-input buffer at its pin. On the final layout of route-10d the largest
+input buffer at its pin. On the final layout of route-10f the largest
 difference was 1.07 ps (``ahb_*`` outputs at SS), and at the lane pins
 0.62 ps. The table below is from route-8w. A model written with a driver on
 the clock ports is off by about 25 ps and fails.
