@@ -6,11 +6,12 @@ change that removed it and the run that shows it stays removed. Bench runs are
 named by their test argument (``+test=<name>``), and model tests by their
 function in ``tests/test_model.py``. Physical findings are checked by the flow
 step named. Rows DR-1 to DR-12 come from the first review, C1 to C5 from the
-second, and C6 to C9 from the closing of the routed design.
+second, and C6 to C12 from the closing of the routed design.
 
-The result column gives the outcome of the last bench run (``CLIENTS`` = 8,
-seed 1) and of the model tests. Every bench run passes,
-and every model test passes. The flow steps have not been signed off.
+The result column gives the outcome of the bench runs of the release
+(``CLIENTS`` = 8, seed 1, in sign-off's bench check), of the model tests and
+of the flow checks on route-10f, the layout of release 1.0. Every bench run
+and every model test passes, and the layout is signed off.
 
 .. list-table::
    :header-rows: 1
@@ -114,8 +115,8 @@ and every model test passes. The flow steps have not been signed off.
        applies to ``lane*_tx``, not to the forwarded clocks.
      - ``make pin-timing`` at SS and FF, one corner a session, and
        sign-off's output setup and hold
-     - fail: SS setup -0.2 to -2.5 ps on lanes 0 to 2, hold +2.2 ps or more;
-       FF passes on every lane (run route-9i, runs/pin-timing.rst)
+     - pass: every lane at SS and FF, SS setup +0.4 ps and hold +2.5 ps or
+       more, sign-off output setup +0.05 ps (route-10f, runs/pin-timing.rst)
    * - DR-10
      - Core clock insertion delay was 472 to 496 ps with RVT cells and a
        root buffer.
@@ -123,7 +124,7 @@ and every model test passes. The flow steps have not been signed off.
      - LVT and SLVT clock cells, and the scan mux drives the branch gates
        directly. The stage budget is about 310 ps against 380 ps.
      - ``make clock-tree`` at SS on the routed layout
-     - pass: core tree 277.1 to 312.3 ps, 35.2 ps of skew (run route-8v)
+     - pass: core tree 313.2 to 355.3 ps, 42.1 ps of skew (route-10f)
    * - DR-11
      - The east part could not hold its units at 62% utilization
        (7,500 to 8,100 of 9,840 um2).
@@ -131,7 +132,7 @@ and every model test passes. The flow steps have not been signed off.
      - The macro field moves west of centre, the east part is about 90 um
        wide, and the part widths come from trial synthesis.
      - trial synthesis, ``make utilization``
-     - pass: 62.46% after placement (run route-8v)
+     - pass: 62.82% after placement (route-10f)
    * - DR-12
      - The idle power ratio could not close while the 65-bit placement
        stages toggled on every position.
@@ -142,7 +143,8 @@ and every model test passes. The flow steps have not been signed off.
        queue selects hold while a queue is empty.
      - ``make idle-power``, gate-level activity of ``+test=idle`` and
        ``+test=workload`` on the routed netlist
-     - fail: 22.5% (route-9j, runs/idle-power.rst); see C9
+     - pass with the gates of C9: 17.2% (route-10f,
+       runs/idle-power.rst); 22.5% before them (route-9j)
    * - C1
      - A walk that interleaved instances scrambled a client spanning two
        instances.
@@ -209,7 +211,8 @@ and every model test passes. The flow steps have not been signed off.
      - minor
      - Each chain is ordered along the built trees before the repair.
      - hold buffers of the shift-hold stage, ``make scan-shift``
-     - pass: 3,217 buffers, scan shift passes every chain (route-9i)
+     - pass: 2,480 buffers, scan shift passes every chain (route-10f);
+       3,217 in route-9i
    * - C8
      - A lane FIFO's request into its core-side synchronizer missed shift
        hold by 31.8 ps at FF after routing, having read +9.8 ps on the
@@ -217,8 +220,8 @@ and every model test passes. The flow steps have not been signed off.
      - serious
      - A stage after routing repairs shift-mode hold on the extracted wires.
      - sign-off's slack check in shift mode
-     - fail in route-9i (2 to 4 endpoints); pass in route-9l, where
-       shift-mode hold is met by 13 ps or more at every corner
+     - pass: shift-mode hold met by 13.1 ps or more at every corner
+       (route-10f); fail in route-9i (2 to 4 endpoints)
    * - C9
      - The idle clock power sat in the ungated core branch: the 320 inferred
        gates of each lane FIFO's payload and the 1,459 ungated core register
@@ -227,9 +230,9 @@ and every model test passes. The flow steps have not been signed off.
      - A payload gate in each lane FIFO and gates for the core configuration
        registers and region shadow, each with a same-cycle enable.
      - ``make idle-power`` with ``+test=idle_standard``
-     - pass: 16.4% (route-9n and route-9q) with row gates on the lane FIFO type codes
-       and gates on the writer's region state and the placement's client
-       state; 22.5% (route-9j) and 36.2% (route-8w) before them
+     - pass: 17.2% (route-10f) with row gates on the lane FIFO type
+       codes and gates on the writer's region state and the placement's
+       client state; 22.5% (route-9j) and 36.2% (route-8w) before them
    * - C10
      - After the FIFO payload gates, the lane launch registers were clocked
        about 80 ps ahead of the mean ``scan_clk`` arrival in shift mode, and
@@ -239,8 +242,8 @@ and every model test passes. The flow steps have not been signed off.
      - Four buffers on the phy root mux's ``scan_clk`` input delay the phy
        side in shift mode only.
      - sign-off's slack check in shift mode
-     - pass: lane pins hold by 42 ps or more at every corner (route-9l),
-       fail before it (route-9k)
+     - pass: every output holds by 46.9 ps or more at every corner in
+       shift mode (route-10f); fail before the delay (route-9k)
    * - C11
      - Synthesis put an inverter pair between the launch XOR and the port
        buffer of 270 of the 532 lane data pins. Those pins were 16 ps later

@@ -400,5 +400,5 @@ Known limits
   model with a derate, so figures on those paths and the static drop are
   estimates.
 * The lane window at SS is met by 0.4 ps on lane 1 (see Lane window).
-* The idle power ratio, 16.4% of full load, was measured at the typical
+* The idle power ratio, 17.2% of full load, was measured at the typical
   corner only.

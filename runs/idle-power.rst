@@ -166,5 +166,80 @@ Full load fell by 2.9 mW as well, 1.7 mW of it in the ungated core tree. The
 largest idle consumers left are the ungated core tree, the walk, the select
 and the lane launches, which all move with the idle blocks themselves.
 
+Release 1.0
+-----------
+
+Route-10f is the layout of release 1.0, with the packed type codes of commit
+382856c, the lane inverter pairs taken out and the scan ECO. ``make
+idle-power`` in the release run (runs/release-1.0.rst), with the same bench
+runs, seed and window on its routed netlist and extracted parasitics, at the
+typical corner, reads 17.2%.
+
+::
+
+   corner TT, parasitics extracted, clock tree built
+   standard cells, mW   internal  switching    leakage      total
+   idle                   6.7467     5.2846     0.3851    12.4164
+   workload              41.0320    30.7958     0.3275    72.1554
+
+   groups, mW         sequential combinational  clock  macro (left out)
+   idle                   3.2323        4.6069 4.5771 2.0624
+   workload              26.6025       24.7226 20.8302 100.5189
+
+.. list-table:: By clock, mW (register, logic and clock power together)
+   :header-rows: 1
+
+   * - Clock
+     - Idle
+     - Full load
+   * - ``core_clk``
+     - 8.76
+     - 67.81
+   * - more than one clock
+     - 1.27
+     - 1.36
+   * - ``lane0_tx`` to ``lane3_tx``, each
+     - 0.52 to 0.53
+     - 0.67 to 0.68
+   * - ``phy_tx_clk``
+     - 0.19
+     - 0.19
+   * - ``fab_clk``
+     - 0.11
+     - 0.11
+
+.. list-table:: Largest idle consumers by unit, mW (register, logic, clock)
+   :header-rows: 1
+
+   * - Unit
+     - Idle
+     - Full load
+   * - ungated core tree (``u_core_mux``)
+     - 3.39 (clock)
+     - 4.13
+   * - walk
+     - 1.32 (0.66, 0.50, 0.16)
+     - 1.37
+   * - placement
+     - 0.87 (0.40, 0.37, 0.10)
+     - 3.17
+   * - select
+     - 0.86 (0.19, 0.56, 0.11)
+     - 5.38
+   * - each lane launch
+     - 0.69 to 0.80
+     - 0.85 to 0.99
+   * - each lane FIFO
+     - 0.43 to 0.44
+     - 1.53 to 1.59
+   * - core registers
+     - 0.25
+     - 0.25
+
+Idle is 0.5 mW above route-9q and full load 0.4 mW below it. The netlist of
+382856c differs from that of 89a9dd5 in the type code storage and in every
+placement and repair decision after it, so the change was not traced to one
+cause. The ratio meets the 18% limit by 0.8 points.
+
 The figures rest on the typical-only SRAM model for the clock pins of the
 macros and are estimates. Not measured: the ratio at SS or FF.

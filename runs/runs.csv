@@ -47,3 +47,4 @@ route-10c,db42474*,final,8,120049,142869,53.0,0.0,not read,14,0,30820,runs/route
 route-10d,db42474,final,8,120049,139978,37.9,0.0,not read,18,0,30483,runs/route-10.rst
 route-10e,373cb10*,final,8,120049,139979,37.9,0.0,not read,18,0,30484,runs/route-10.rst
 route-10f,fb98391,final,8,120049,139979,37.9,0.0,2.7,18,0,30484,runs/route-10.rst
+release-1.0,50570c7,final,8,120049,139979,37.9,0.0,2.7,18,0,30484,runs/release-1.0.rst
