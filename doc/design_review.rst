@@ -141,7 +141,7 @@ and every model test passes, and the layout is signed off.
        for client and overhead blocks, idle and error constants are made at
        the lane side, FIFO payload is written only for payload types, and
        queue selects hold while a queue is empty.
-     - ``make idle-power``, gate-level activity of ``+test=idle`` and
+     - ``make idle-power``, gate-level activity of ``+test=idle_standard`` and
        ``+test=workload`` on the routed netlist
      - pass with the gates of C9: 17.2% (route-10f,
        runs/idle-power.rst); 22.5% before them (route-9j)
