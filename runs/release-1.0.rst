@@ -14,9 +14,8 @@ runs/signoff-route-10f.rst judged. The whole run with the release bars then
 passed, and so did every target script. The command took 2 hours 15
 minutes (2:14:37), with 24.5 GB resident in its largest process, on fifteen
 cores, and exited 0. Beside it ran the clock-tree, SLVT, utilization and
-route checks on the route-10f build during its first ten minutes (the flow
-stages), and ``.ci/run`` during its target scripts; the whole sign-off run
-had the machine to itself.
+route checks on the route-10f build during its first ten minutes (mostly
+its flow stages), and ``.ci/run`` during its target scripts.
 
 Sign-off
 --------
