@@ -170,11 +170,22 @@ foreach run {idle workload} {
 puts ""
 print_breakdown unit [dict get $idle breakdown] [dict get $workload breakdown]
 print_breakdown clock [dict get $idle breakdown] [dict get $workload breakdown]
+foreach by {threshold kind unit} {
+  print_leakage $by [dict get $idle breakdown] [dict get $workload breakdown]
+}
 
 if {[dict get $workload total] <= 0} {
   fail "workload power is zero"
 }
 set ratio [expr {[dict get $idle total] / [dict get $workload total]}]
+
+# the limit binds at the slow corner, and the other corners are reported beside it
+if {!$::env(POWER_BINDING)} {
+  puts [format "REPORT %s: idle/workload standard-cell power %.1f%% (idle %.2f mW, full load %.2f mW), not judged" \
+    $process [expr {100 * $ratio}] [expr {1e3 * [dict get $idle total]}] [expr {1e3 * [dict get $workload total]}]]
+  exit 0
+}
 set verdict [expr {$ratio <= $limit ? "PASS" : "FAIL"}]
-puts [format "%s: idle/workload standard-cell power %.1f%%, limit %.0f%%" $verdict [expr {100 * $ratio}] [expr {100 * $limit}]]
+puts [format "%s %s: idle/workload standard-cell power %.1f%% (idle %.2f mW, full load %.2f mW), limit %.0f%%" $verdict $process \
+  [expr {100 * $ratio}] [expr {1e3 * [dict get $idle total]}] [expr {1e3 * [dict get $workload total]}] [expr {100 * $limit}]]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

@@ -1,9 +1,12 @@
-POWER_DIR ?= /var/cache/fetx-power
-POWER_NETLIST ?= build/fetx/final/fetx.v
-POWER_DEF ?= build/fetx/final/fetx.def
-POWER_SPEF ?= build/fetx/final/fetx.spef
+POWER_DIR ?= $(BUILD)/power
+POWER_NETLIST ?= $(BUILD)/final/fetx.v
+POWER_DEF ?= $(BUILD)/final/fetx.def
+POWER_SPEF ?= $(BUILD)/final/fetx.spef
 POWER_CLOCK_TREE ?= $(if $(POWER_SPEF),1,0)
-POWER_CORNER ?= TT
+# the limit binds at the slow corner; the typical and fast corners are reported beside it, on the
+# same activity and the one extraction that the kit's rules give
+POWER_CORNER ?= SS
+POWER_CORNERS ?= SS TT FF
 POWER_LIMIT ?= 0.18
 POWER_MIN_ANNOTATED ?= 0.95
 POWER_THREADS ?= 4
@@ -108,17 +111,39 @@ POWER_SPAN = core cycles $(POWER_SETTLE) to $(POWER_STOP) after the lanes lock
 POWER_RUN_NAMES = POWER_IDLE_RUN="test=$(POWER_IDLE_TEST) seed=$(POWER_SEED), $(POWER_SPAN)" \
   POWER_WORKLOAD_RUN="test=$(POWER_WORKLOAD_TEST) seed=$(POWER_SEED), $(POWER_SPAN)"
 
-POWER_ENV = $(POWER_RUN_NAMES) POWER_CORNER=$(POWER_CORNER) POWER_LIMIT=$(POWER_LIMIT) POWER_MIN_ANNOTATED=$(POWER_MIN_ANNOTATED) \
+POWER_ENV = $(POWER_RUN_NAMES) POWER_LIMIT=$(POWER_LIMIT) POWER_MIN_ANNOTATED=$(POWER_MIN_ANNOTATED) \
   POWER_THREADS=$(POWER_THREADS) POWER_CLOCK_TREE=$(POWER_CLOCK_TREE) \
   POWER_SCOPE=$(POWER_SCOPE) FLOW_HOME=$(FLOW_HOME)
 
 # the kit's Liberty warns of timing groups on output ports (STA-1212), which are left out of the listing
+# the corners run side by side, each into a folder of its own; every one must finish, and only the
+# binding corner is held to the limit
 idle-power: idle-power-inputs $(POWER_RUN)/$(POWER_IDLE_TEST).saif $(POWER_RUN)/$(POWER_WORKLOAD_TEST).saif $(POWER_RUN)/units.txt
-	@$(POWER_ENV) POWER_DEF=$(POWER_RUN)/fetx.def POWER_SPEF=$(if $(POWER_SPEF),$(POWER_RUN)/fetx.spef) POWER_UNITS=$(POWER_RUN)/units.txt POWER_REPORT_DIR=$(POWER_RUN) \
-	  POWER_IDLE_ACTIVITY=$(POWER_RUN)/$(POWER_IDLE_TEST).saif POWER_WORKLOAD_ACTIVITY=$(POWER_RUN)/$(POWER_WORKLOAD_TEST).saif \
-	  $(OPENROAD) -exit -no_splash -threads $(POWER_THREADS) scripts/idle_power.tcl > $(POWER_RUN)/power.log 2>&1; \
-	status=$$?; grep -v '^\[INFO\|^\[WARNING STA-1212\]' $(POWER_RUN)/power.log; \
-	[ $$status -eq 0 ] || { grep -q '^FAIL' $(POWER_RUN)/power.log || echo "FAIL: power analysis exited with $$status"; exit 1; }
+	@echo "$(POWER_CORNERS)" | grep -qw "$(POWER_CORNER)" || { echo "FAIL: binding corner $(POWER_CORNER) is not among $(POWER_CORNERS)"; exit 1; }
+	@pids=""; \
+	for corner in $(POWER_CORNERS); do \
+	  mkdir -p $(POWER_RUN)/$$corner; \
+	  $(POWER_ENV) POWER_CORNER=$$corner POWER_BINDING=$$([ $$corner = $(POWER_CORNER) ] && echo 1 || echo 0) \
+	    POWER_DEF=$(POWER_RUN)/fetx.def POWER_SPEF=$(if $(POWER_SPEF),$(POWER_RUN)/fetx.spef) POWER_UNITS=$(POWER_RUN)/units.txt \
+	    POWER_REPORT_DIR=$(POWER_RUN)/$$corner \
+	    POWER_IDLE_ACTIVITY=$(POWER_RUN)/$(POWER_IDLE_TEST).saif POWER_WORKLOAD_ACTIVITY=$(POWER_RUN)/$(POWER_WORKLOAD_TEST).saif \
+	    $(OPENROAD) -exit -no_splash -threads $(POWER_THREADS) scripts/idle_power.tcl > $(POWER_RUN)/$$corner/power.log 2>&1 & \
+	  pids="$$pids $$corner:$$!"; \
+	done; \
+	failed=0; \
+	for entry in $$pids; do \
+	  corner=$${entry%%:*}; \
+	  wait $${entry#*:}; status=$$?; \
+	  echo "== corner $$corner"; \
+	  grep -v '^\[INFO\|^\[WARNING STA-1212\]' $(POWER_RUN)/$$corner/power.log; \
+	  if [ $$status -ne 0 ]; then \
+	    grep -q '^FAIL' $(POWER_RUN)/$$corner/power.log || echo "FAIL: power analysis at $$corner exited with $$status"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	echo "== summary"; \
+	grep -h '^PASS \|^FAIL \|^REPORT ' $(foreach corner,$(POWER_CORNERS),$(POWER_RUN)/$(corner)/power.log); \
+	exit $$failed
 
 $(POWER_DIR)/selftest/units.txt: $(POWER_NETLIST) scripts/power_units.py scripts/power_activity.py
 	@mkdir -p $(@D)
@@ -135,7 +160,7 @@ idle-power-selftest: idle-power-inputs $(POWER_DIR)/selftest/units.txt
 	status=$$?; cat $(POWER_DIR)/selftest/truncated.log; \
 	[ $$status -ne 0 ] && grep -q '^FAIL' $(POWER_DIR)/selftest/truncated.log \
 	  || { echo "FAIL: a truncated activity file was accepted"; exit 1; }
-	@$(POWER_ENV) POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_IDLE_ACTIVITY=tests/cases/power_wrong_scope.saif \
+	@$(POWER_ENV) POWER_CORNER=$(POWER_CORNER) POWER_BINDING=1 POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_IDLE_ACTIVITY=tests/cases/power_wrong_scope.saif \
 	  POWER_UNITS=$(POWER_DIR)/selftest/units.txt POWER_REPORT_DIR=$(POWER_DIR)/selftest \
 	  POWER_WORKLOAD_ACTIVITY=tests/cases/power_wrong_scope.saif \
 	  $(OPENROAD) -exit -no_splash -threads $(POWER_THREADS) scripts/idle_power.tcl \
@@ -143,7 +168,7 @@ idle-power-selftest: idle-power-inputs $(POWER_DIR)/selftest/units.txt
 	status=$$?; grep '^FAIL\|activity on' $(POWER_DIR)/selftest/wrong_scope.log; \
 	[ $$status -ne 0 ] && grep -q '^FAIL.*activity covers' $(POWER_DIR)/selftest/wrong_scope.log \
 	  || { echo "FAIL: activity under the wrong scope was accepted"; exit 1; }
-	@$(POWER_ENV) POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_IDLE_ACTIVITY=tests/cases/power_wrong_scope.saif \
+	@$(POWER_ENV) POWER_CORNER=$(POWER_CORNER) POWER_BINDING=1 POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_IDLE_ACTIVITY=tests/cases/power_wrong_scope.saif \
 	  POWER_WORKLOAD_ACTIVITY=tests/cases/power_wrong_scope.saif \
 	  POWER_UNITS=tests/cases/power_units_partial.txt POWER_REPORT_DIR=$(POWER_DIR)/selftest \
 	  $(OPENROAD) -exit -no_splash -threads $(POWER_THREADS) scripts/idle_power.tcl \

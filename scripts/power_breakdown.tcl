@@ -78,6 +78,14 @@ proc classify_cells {units_file} {
   return $cells
 }
 
+# threshold class from the kit's cell name suffix
+proc threshold_class {name} {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> suffix]} {
+    return [dict get {R RVT L LVT SL SLVT} $suffix]
+  }
+  fail "$name has no threshold suffix"
+}
+
 # power of every classified cell under the activity read last, summed by unit and by clock. the
 # sums of the three kinds must meet the groups of report_power
 proc break_down {run cells groups listing} {
@@ -86,14 +94,17 @@ proc break_down {run cells groups listing} {
   set stream [open $listing w]
   foreach entry $cells {
     lassign $entry cell unit kind clock
-    set power [lindex [sta::instance_power $cell $scene] 3]
-    puts $stream [format "%s %s %s %s %.6e" [get_full_name $cell] [string map {" " _} $unit] $kind \
-      [string map {" " _} $clock] $power]
-    foreach key [list [list kind $kind] [list unit $unit $kind] [list clock $clock $kind]] {
+    lassign [sta::instance_power $cell $scene] internal switching leakage power
+    set threshold [threshold_class [get_property $cell ref_name]]
+    puts $stream [format "%s %s %s %s %s %.6e %.6e" [get_full_name $cell] [string map {" " _} $unit] $kind \
+      [string map {" " _} $clock] $threshold $power $leakage]
+    foreach {key value} [list [list kind $kind] $power [list unit $unit $kind] $power [list clock $clock $kind] $power \
+        [list leakage_threshold $threshold] $leakage [list cells_threshold $threshold] 1 \
+        [list leakage_unit $unit] $leakage [list leakage_kind $kind] $leakage] {
       if {![dict exists $sums $key]} {
         dict set sums $key 0.0
       }
-      dict set sums $key [expr {[dict get $sums $key] + $power}]
+      dict set sums $key [expr {[dict get $sums $key] + $value}]
     }
   }
   close $stream
@@ -105,6 +116,20 @@ proc break_down {run cells groups listing} {
       fail [format "%s: %s cells sum to %.6f mW, report_power gives %.6f mW for %s" $run $kind \
         [expr {1e3 * $sum}] [expr {1e3 * $expected}] $group]
     }
+  }
+  set leakage 0.0
+  set expected 0.0
+  foreach group {Sequential Combinational Clock} {
+    set expected [expr {$expected + [dict get $groups $group leakage]}]
+  }
+  dict for {key value} $sums {
+    if {[lindex $key 0] eq "leakage_threshold"} {
+      set leakage [expr {$leakage + $value}]
+    }
+  }
+  if {abs($leakage - $expected) > 1e-3 * $expected + 1e-12} {
+    fail [format "%s: cell leakage sums to %.6f mW, report_power gives %.6f mW" $run \
+      [expr {1e3 * $leakage}] [expr {1e3 * $expected}]]
   }
   return $sums
 }
@@ -142,5 +167,36 @@ proc print_breakdown {by idle workload} {
     set sums [lmap sum $sums value [lrange $row 1 end] {expr {$sum + $value}}]
   }
   puts [format "%-26s %8.3f %8.3f %8.3f %8.3f   %8.3f %8.3f %8.3f %8.3f" total {*}$sums]
+  puts ""
+}
+
+# leakage by threshold class, unit or kind, idle beside full load
+proc print_leakage {by idle workload} {
+  set names {}
+  foreach sums [list $idle $workload] {
+    foreach key [dict keys $sums] {
+      if {[lindex $key 0] eq "leakage_$by"} {
+        lappend names [lindex $key 1]
+      }
+    }
+  }
+  set rows {}
+  foreach name [lsort -unique $names] {
+    set row [list $name]
+    foreach sums [list $idle $workload] {
+      set key [list leakage_$by $name]
+      lappend row [expr {[dict exists $sums $key] ? 1e3 * [dict get $sums $key] : 0.0}]
+    }
+    set cells [list cells_$by $name]
+    lappend row [expr {[dict exists $idle $cells] ? int([dict get $idle $cells]) : ""}]
+    lappend rows $row
+  }
+  puts [format "%-26s %10s %10s %8s" "leakage by $by, mW" idle workload cells]
+  set sums {0.0 0.0}
+  foreach row [lsort -decreasing -real -index 1 $rows] {
+    puts [format "%-26s %10.4f %10.4f %8s" {*}$row]
+    set sums [list [expr {[lindex $sums 0] + [lindex $row 1]}] [expr {[lindex $sums 1] + [lindex $row 2]}]]
+  }
+  puts [format "%-26s %10.4f %10.4f" total {*}$sums]
   puts ""
 }
