@@ -172,11 +172,12 @@ places these gates, each a ``fetx_clock_gate``:
      - PHY root
      - synchronized lane enable, held three edges after disable
      - lane ``n`` read side and launch
-   * - ``g_lane[n].u_fifo.u_payload_gate``
+   * - ``g_lane[n].u_fifo.g_payload_row[r].u_payload_gate``
      - core root, ungated branch
-     - a payload block is written at any of the five write positions while
-       the write side runs
-     - the 64 payload words of lane FIFO ``n``
+     - a write into row ``r`` carries a payload block, or replaces a stored
+       payload block with an idle or error block
+     - the eight payload words of row ``r`` (blocks 8r to 8r+7) of lane FIFO
+       ``n``
    * - ``g_lane[n].u_fifo.g_type_row[r].u_type_gate``
      - core root, ungated branch
      - a write into row ``r`` carries a type code unlike the one stored

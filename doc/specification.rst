@@ -570,9 +570,13 @@ scan mux behind ``fetx_clock_mux`` that selects ``scan_clk`` while
 with banks, refill with read-ahead queues, counters), each behind
 ``fetx_clock_gate``. The writer's region state, the placement and the lane
 FIFO write side stay on the ungated branch, except for registers behind gates
-of their own on that branch. The payload words of each lane FIFO are clocked
-only in cycles that write a payload block, and each row of eight type codes
-only in cycles that change one of its codes. The writer's region state and
+of their own on that branch. Each row of eight payload words of a lane FIFO is
+clocked only in cycles that load one of its words, and each row of eight type
+codes only in cycles that change one of its codes. A word loads a payload
+block, or zero when an idle or error block replaces a payload block, and every
+word is cleared while the write side is in reset. The words of idle and error
+blocks are therefore zero, so the read multiplexer stays still while the lanes
+send idle blocks. The writer's region state and
 flush registers are clocked only in cycles with a word in the writer, ingress
 activity, a fetch, a bounds write request or a flush. The per-client state of
 the placement is clocked only while a region holds a fill, a client has

@@ -60,9 +60,9 @@ module fetx_lane_fifo
   logic [SLOT_BITS-ROTATE_BITS-1:0] lane_row [ROTATE_LANES];
   logic [WALK_WIDTH-1:0]         payload_valid;
   logic [BLOCK_BITS-1:0]         payload_data [WALK_WIDTH];
-  logic                          payload_write;
-  logic                          payload_clk;
+  logic [ROWS-1:0]               payload_clk;
   logic [LANE_FIFO_BLOCKS-1:0]   slot_write;
+  logic [LANE_FIFO_BLOCKS-1:0]   payload_load;
   logic [ROWS-1:0]               type_change;
   logic [ROWS-1:0]               type_clk;
 
@@ -168,12 +168,10 @@ module fetx_lane_fifo
   // register once a cycle in idle.
   always_comb begin
     for (int position = 0; position < WALK_WIDTH; position++) begin
-      payload_valid[position] = wr_valid[position] && wr_type[position*2 +: 2] == TYPE_PAYLOAD;
+      payload_valid[position] = wr_running && wr_valid[position] && wr_type[position*2 +: 2] == TYPE_PAYLOAD;
       payload_data[position] = payload_valid[position] ? wr_data[position*BLOCK_BITS +: BLOCK_BITS] : '0;
     end
   end
-
-  assign payload_write = payload_valid != '0;
 
   // The five inputs are rotated onto eight write lanes by the low pointer
   // bits, so each slot takes data from one lane only and needs no mux.
@@ -234,27 +232,36 @@ module fetx_lane_fifo
     end
   end
 
-  // A same-cycle enable, true exactly when some slot takes a payload block.
-  // It is taken from the registered write inputs ahead of the rotation,
-  // because the gate's clock arrives about 200 ps before the flops' clock.
-  fetx_clock_gate u_payload_gate (
-    .clk       (wr_clk),
-    .enable    ((wr_running && payload_write) || wr_reset),
-    .scan_en   (scan_en),
-    .gated_clk (payload_clk)
-  );
+  // A slot that held a payload block is cleared when another type replaces
+  // it, and every slot is cleared in reset. Stale words would otherwise pass
+  // through the read multiplexer on every lane cycle, although the launch
+  // sends constants for idle and error blocks.
+  always_comb begin
+    for (int slot = 0; slot < LANE_FIFO_BLOCKS; slot++) begin
+      payload_load[slot] = wr_reset || (slot_write[slot]
+        && (lane_type[slot % ROTATE_LANES] == TYPE_PAYLOAD || block_type[slot] == TYPE_PAYLOAD));
+    end
+  end
 
-  always_ff @(posedge payload_clk) begin
-    for (int row = 0; row < ROWS; row++) begin
-      for (int lane = 0; lane < ROTATE_LANES; lane++) begin
-        if (slot_write[row*ROTATE_LANES + lane] && lane_type[lane] == TYPE_PAYLOAD) begin
+  // A payload row is clocked only when one of its slots loads, like the type
+  // rows, so in idle the rows stay shut once the stale words are cleared.
+  for (genvar row = 0; row < ROWS; row++) begin : g_payload_row
+    fetx_clock_gate u_payload_gate (
+      .clk       (wr_clk),
+      .enable    (payload_load[row*ROTATE_LANES +: ROTATE_LANES] != '0),
+      .scan_en   (scan_en),
+      .gated_clk (payload_clk[row])
+    );
+
+    for (genvar lane = 0; lane < ROTATE_LANES; lane++) begin : g_word
+      always_ff @(posedge payload_clk[row]) begin
+        if (payload_load[row*ROTATE_LANES + lane]) begin
           payload[row*ROTATE_LANES + lane] <= lane_payload[lane];
         end
       end
     end
   end
 
-  // complete entries are published one a cycle, so the gray code moves by
   // one step at most between two samples of the read clock
   always_ff @(posedge wr_clk) begin
     wr_pointer <= wr_pointer_next;
