@@ -14,14 +14,7 @@ TARGETS_RUN = timeout $(TARGETS_TIMEOUT) $(OPENROAD) -exit -no_splash
 # two sessions at a time, and every session runs even when an earlier one fails
 TARGETS_SESSIONS = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j2 -k -Otarget
 
-# a session passes only on status 0 with its PASS line, and one that ends otherwise
-# without a FAIL line of its own gets one here
-define targets_verdict
-status=$$?; grep -v '^\[INFO' $@; \
-if [ $$status -eq 0 ] && grep -q '^PASS ' $@; then exit 0; fi; \
-grep -q '^FAIL ' $@ || echo "FAIL $(notdir $(basename $@)): the session ended with status $$status and no verdict, see $@"; \
-exit 1
-endef
+include $(TARGETS_SCRIPTS)verdict.mk
 
 .PHONY: pin-timing clock-tree utilization slvt-share targets-selftest
 
@@ -34,7 +27,7 @@ pin-timing:
 
 $(TARGETS_PIN_LOGS): $(TARGETS_BUILD)/pin_timing_%.log:
 	@mkdir -p $(@D)
-	@CORNER=$* DEF=$(TARGETS_DEF) SPEF=$(TARGETS_SPEF) $(TARGETS_RUN) $(TARGETS_SCRIPTS)pin_timing.tcl > $@ 2>&1; $(targets_verdict)
+	@CORNER=$* DEF=$(TARGETS_DEF) SPEF=$(TARGETS_SPEF) $(TARGETS_RUN) $(TARGETS_SCRIPTS)pin_timing.tcl > $@ 2>&1; $(call session_verdict)
 
 # clock trees at the slow corner in functional mode, with the fast corner and the shift mode
 # added only where the constraints set a transition limit
@@ -48,7 +41,7 @@ clock-tree:
 $(TARGETS_TREE_LOGS): $(TARGETS_BUILD)/clock_tree_%.log:
 	@mkdir -p $(@D)
 	@CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) DEF=$(TARGETS_DEF) SPEF=$(TARGETS_SPEF) \
-	  $(TARGETS_RUN) $(TARGETS_SCRIPTS)clock_tree.tcl > $@ 2>&1; $(targets_verdict)
+	  $(TARGETS_RUN) $(TARGETS_SCRIPTS)clock_tree.tcl > $@ 2>&1; $(call session_verdict)
 
 # placement figures
 .PHONY: $(TARGETS_BUILD)/utilization.log $(TARGETS_BUILD)/slvt_share.log
@@ -58,7 +51,7 @@ slvt-share: $(TARGETS_BUILD)/slvt_share.log
 
 $(TARGETS_BUILD)/utilization.log $(TARGETS_BUILD)/slvt_share.log: $(TARGETS_BUILD)/%.log:
 	@mkdir -p $(@D)
-	@DEF=$(TARGETS_DEF) $(TARGETS_RUN) $(TARGETS_SCRIPTS)$*.tcl > $@ 2>&1; $(targets_verdict)
+	@DEF=$(TARGETS_DEF) $(TARGETS_RUN) $(TARGETS_SCRIPTS)$*.tcl > $@ 2>&1; $(call session_verdict)
 
 # each case feeds a check a broken layout or parasitics file and passes only when the check
 # fails for the reason the case names, and the layout cases time on placement estimates so

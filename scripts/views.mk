@@ -56,13 +56,8 @@ views-commit: $(VIEW_COMMITTED)
 	@mkdir -p views
 	cp $(VIEW_COMMITTED) views/
 
-# read-back checks; a session passes only on status 0 with its PASS line
-define views_verdict
-status=$$?; grep -v '^\[INFO' $@; \
-if [ $$status -eq 0 ] && grep -q '^PASS views' $@; then exit 0; fi; \
-grep -q '^FAIL views' $@ || echo "FAIL $(notdir $(basename $@)): the session ended with status $$status and no verdict, see $@"; \
-exit 1
-endef
+# read-back checks
+include scripts/verdict.mk
 
 # no recursive make here, because a copied build is run with -o on its final database, which a
 # sub-make would not inherit, and it would then rebuild the whole flow; make -k runs every check
@@ -75,13 +70,13 @@ views-check: $(VIEW_CHECK_LOGS)
 $(VIEW_CHECK_DIR)/abstract.log: $(VIEW_DIR)/fetx.lef $(VIEW_DIR)/fetx.v
 	@mkdir -p $(@D)
 	@VIEW_LEF=$(VIEW_DIR)/fetx.lef VIEW_NETLIST=$(VIEW_DIR)/fetx.v VIEW_DEF=$(BUILD)/final/fetx.def \
-	  $(VIEW_RUN) scripts/check_views_abstract.tcl > $@ 2>&1; $(views_verdict)
+	  $(VIEW_RUN) scripts/check_views_abstract.tcl > $@ 2>&1; $(call session_verdict,views)
 
 # the GDS read back by KLayout against the abstract: outline, cells with a drawing, pin labels
 PYTHON_EXE ?= python3
 $(VIEW_CHECK_DIR)/gds.log: $(VIEW_DIR)/fetx.gds $(VIEW_DIR)/fetx.lef
 	@mkdir -p $(@D)
-	@VIEW_GDS=$(VIEW_DIR)/fetx.gds VIEW_LEF=$(VIEW_DIR)/fetx.lef $(PYTHON_EXE) scripts/check_views_gds.py > $@ 2>&1; $(views_verdict)
+	@VIEW_GDS=$(VIEW_DIR)/fetx.gds VIEW_LEF=$(VIEW_DIR)/fetx.lef $(PYTHON_EXE) scripts/check_views_gds.py > $@ 2>&1; $(call session_verdict,views)
 
 # figures of the flat design, timed as the model was written. the parasitics stand beside the
 # database, because a run with -o on the final database would otherwise keep the figures of an
@@ -94,7 +89,7 @@ $(VIEW_CHECK_DIR)/flat_%.txt: $(BUILD)/final/fetx.odb $(BUILD)/final/fetx.spef $
 
 $(VIEW_TIMING_LOGS): $(VIEW_CHECK_DIR)/timing_%.log: $(VIEW_DIR)/fetx_%.lib $(VIEW_DIR)/fetx.lef $(VIEW_CHECK_DIR)/flat_%.txt
 	@VIEW_CORNER=$* VIEW_MODEL=$< VIEW_LEF=$(VIEW_DIR)/fetx.lef VIEW_PORTS_SDC=$(VIEW_SDC_DIR)/fetx_ports.sdc \
-	  VIEW_FIGURES=$(VIEW_CHECK_DIR)/flat_$*.txt $(VIEW_RUN) scripts/check_views_timing.tcl > $@ 2>&1; $(views_verdict)
+	  VIEW_FIGURES=$(VIEW_CHECK_DIR)/flat_$*.txt $(VIEW_RUN) scripts/check_views_timing.tcl > $@ 2>&1; $(call session_verdict,views)
 
 # each bad input must fail its check for the reason the case names
 define views_expect
