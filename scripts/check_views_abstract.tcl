@@ -5,10 +5,14 @@ set def_file $::env(VIEW_DEF)
 set_thread_count 4
 suppress_message ORD 2011
 
+proc stop {message} {
+  puts "FAIL views abstract: $message"
+  exit 1
+}
+
 foreach {label file} [list abstract $abstract netlist $netlist layout $def_file] {
   if {![file readable $file]} {
-    puts "FAIL views abstract: cannot read the $label $file"
-    exit 1
+    stop "cannot read the $label $file"
   }
 }
 
@@ -20,24 +24,20 @@ foreach vt {R L SL} {
 }
 odb::read_lef $reference $platform_dir/lef/fakeregfile_128x64.lef
 if {[catch {odb::read_def [$reference getTech] $def_file} message] || [$reference getChip] eq "NULL"} {
-  puts "FAIL views abstract: cannot read the layout $def_file"
-  exit 1
+  stop "cannot read the layout $def_file"
 }
 set layout [[$reference getChip] getBlock]
 
 read_cell_lefs
 if {[catch {read_lef $abstract} message]} {
-  puts "FAIL views abstract: cannot read the abstract $abstract: $message"
-  exit 1
+  stop "cannot read the abstract $abstract: $message"
 }
 set master [[ord::get_db] findMaster fetx]
 if {$master eq "NULL"} {
-  puts "FAIL views abstract: $abstract has no macro fetx"
-  exit 1
+  stop "$abstract has no macro fetx"
 }
 if {[catch {read_verilog $netlist; link_design fetx} message]} {
-  puts "FAIL views abstract: the netlist $netlist does not link: $message"
-  exit 1
+  stop "the netlist $netlist does not link: $message"
 }
 set block [ord::get_db_block]
 
@@ -60,30 +60,33 @@ if {$size ne $die_size} {
   puts "PASS size $size um"
 }
 
-# ports of the layout, the abstract and the netlist
-set layout_ports {}
-foreach term [$layout getBTerms] {
-  set shapes {}
-  foreach pin [$term getBPins] {
-    foreach box [$pin getBoxes] {
-      lappend shapes [box_text $box]
+# ports of the layout, the abstract and the netlist: name -> {use direction shapes}.
+# the netlist has no shapes, so its list stays empty
+proc port_table {terms {pins_of ""} {boxes_of ""}} {
+  set ports {}
+  foreach term $terms {
+    set shapes {}
+    if {$pins_of ne ""} {
+      foreach pin [$term $pins_of] {
+        foreach box [$pin $boxes_of] {
+          lappend shapes [box_text $box]
+        }
+      }
     }
+    dict set ports [$term getName] [list [$term getSigType] [$term getIoType] [lsort $shapes]]
   }
-  dict set layout_ports [$term getName] [list [$term getSigType] [$term getIoType] [lsort $shapes]]
+  return $ports
 }
-set abstract_ports {}
-foreach term [$master getMTerms] {
-  set shapes {}
-  foreach pin [$term getMPins] {
-    foreach box [$pin getGeometry] {
-      lappend shapes [box_text $box]
-    }
+set layout_ports [port_table [$layout getBTerms] getBPins getBoxes]
+set abstract_ports [port_table [$master getMTerms] getMPins getGeometry]
+set netlist_ports [port_table [$block getBTerms]]
+
+# signal pins whose entry at index differs from the layout's
+proc differing {ports index} {
+  global signals layout_ports
+  lmap name $signals {
+    expr {[dict exists $ports $name] && [lindex [dict get $ports $name] $index] ne [lindex [dict get $layout_ports $name] $index] ? $name : [continue]}
   }
-  dict set abstract_ports [$term getName] [list [$term getSigType] [$term getIoType] [lsort $shapes]]
-}
-set netlist_ports {}
-foreach term [$block getBTerms] {
-  dict set netlist_ports [$term getName] [list [$term getSigType] [$term getIoType]]
 }
 
 set signals [lmap name [dict keys $layout_ports] { expr {[lindex [dict get $layout_ports $name] 0] in {POWER GROUND} ? [continue] : $name} }]
@@ -92,9 +95,7 @@ foreach {label ports} [list abstract $abstract_ports netlist $netlist_ports] {
   set extra [lmap name [dict keys $ports] {
     expr {[dict exists $layout_ports $name] || [lindex [dict get $ports $name] 0] in {POWER GROUND} ? [continue] : $name}
   }]
-  set turned [lmap name $signals {
-    expr {[dict exists $ports $name] && [lindex [dict get $ports $name] 1] ne [lindex [dict get $layout_ports $name] 1] ? $name : [continue]}
-  }]
+  set turned [differing $ports 1]
   if {[llength $missing]} {
     fail "$label lacks [llength $missing] of the layout's [llength $signals] signal pins: [shown $missing]"
   }
@@ -110,9 +111,7 @@ foreach {label ports} [list abstract $abstract_ports netlist $netlist_ports] {
 }
 
 # pin shapes and layers of the abstract
-set moved [lmap name $signals {
-  expr {[dict exists $abstract_ports $name] && [lindex [dict get $abstract_ports $name] 2] ne [lindex [dict get $layout_ports $name] 2] ? $name : [continue]}
-}]
+set moved [differing $abstract_ports 2]
 set layers {}
 foreach name $signals {
   foreach shape [lindex [dict get $layout_ports $name] 2] {
@@ -127,12 +126,11 @@ if {[llength $moved]} {
 
 # supply pins
 foreach {name use} {VDD POWER VSS GROUND} {
-  if {![dict exists $layout_ports $name]} {
-    fail "layout has no supply pin $name"
-    continue
-  }
-  if {![dict exists $abstract_ports $name]} {
-    fail "abstract has no supply pin $name"
+  set absent [lmap {label ports} [list layout $layout_ports abstract $abstract_ports] {
+    expr {[dict exists $ports $name] ? [continue] : $label}
+  }]
+  if {[llength $absent]} {
+    fail "[lindex $absent 0] has no supply pin $name"
     continue
   }
   lassign [dict get $abstract_ports $name] sig_type - shapes
