@@ -62,7 +62,7 @@ include scripts/verdict.mk
 # no recursive make here, because a copied build is run with -o on its final database, which a
 # sub-make would not inherit, and it would then rebuild the whole flow; make -k runs every check
 VIEW_TIMING_LOGS := $(VIEW_CORNERS:%=$(VIEW_CHECK_DIR)/timing_%.log)
-VIEW_CHECK_LOGS := $(VIEW_CHECK_DIR)/abstract.log $(VIEW_CHECK_DIR)/gds.log $(VIEW_TIMING_LOGS)
+VIEW_CHECK_LOGS := $(VIEW_CHECK_DIR)/abstract.log $(VIEW_CHECK_DIR)/gds.log $(VIEW_CHECK_DIR)/spef.log $(VIEW_TIMING_LOGS)
 .PHONY: $(VIEW_CHECK_LOGS)
 
 views-check: $(VIEW_CHECK_LOGS)
@@ -77,6 +77,12 @@ PYTHON_EXE ?= python3
 $(VIEW_CHECK_DIR)/gds.log: $(VIEW_DIR)/fetx.gds $(VIEW_DIR)/fetx.lef
 	@mkdir -p $(@D)
 	@VIEW_GDS=$(VIEW_DIR)/fetx.gds VIEW_LEF=$(VIEW_DIR)/fetx.lef $(PYTHON_EXE) scripts/check_views_gds.py > $@ 2>&1; $(call session_verdict,views)
+
+# the SPEF view against the routed netlist and the flow's own extraction
+$(VIEW_CHECK_DIR)/spef.log: $(VIEW_DIR)/fetx.spef $(VIEW_DIR)/fetx.v $(BUILD)/final/fetx.spef
+	@mkdir -p $(@D)
+	@VIEW_SPEF=$(VIEW_DIR)/fetx.spef VIEW_FLOW_SPEF=$(BUILD)/final/fetx.spef VIEW_NETLIST=$(VIEW_DIR)/fetx.v \
+	  timeout $(VIEW_TIMEOUT) $(PYTHON_EXE) scripts/check_views_spef.py > $@ 2>&1; $(call session_verdict,views)
 
 # figures of the flat design, timed as the model was written. the parasitics stand beside the
 # database, because a run with -o on the final database would otherwise keep the figures of an
@@ -103,7 +109,8 @@ if [ $$status -eq 0 ]; then echo "FAIL views selftest $(notdir $(basename $(1)))
 echo "PASS views selftest $(notdir $(basename $(1))): rejected"; grep '^FAIL ' $(1) | sed 's/^/  /'
 endef
 
-views-selftest: $(VIEW_DIR)/fetx.lef $(VIEW_DIR)/fetx.v $(VIEW_DIR)/fetx.gds $(VIEW_DIR)/fetx_slow.lib $(VIEW_CHECK_DIR)/flat_slow.txt
+views-selftest: $(VIEW_DIR)/fetx.lef $(VIEW_DIR)/fetx.v $(VIEW_DIR)/fetx.gds $(VIEW_DIR)/fetx.spef $(VIEW_DIR)/fetx_slow.lib \
+  $(VIEW_CHECK_DIR)/flat_slow.txt
 	@mkdir -p $(VIEW_SELFTEST)
 	@$(PYTHON_EXE) tests/cases/views_gds_damage.py $(VIEW_DIR)/fetx.gds $(VIEW_SELFTEST)/damaged.gds
 	@VIEW_GDS=$(VIEW_SELFTEST)/damaged.gds VIEW_LEF=$(VIEW_DIR)/fetx.lef $(PYTHON_EXE) scripts/check_views_gds.py > $(VIEW_SELFTEST)/gds.log 2>&1; \
@@ -123,3 +130,15 @@ views-selftest: $(VIEW_DIR)/fetx.lef $(VIEW_DIR)/fetx.v $(VIEW_DIR)/fetx.gds $(V
 	@VIEW_CORNER=slow VIEW_MODEL=$(VIEW_SELFTEST)/missing.lib VIEW_LEF=$(VIEW_DIR)/fetx.lef VIEW_PORTS_SDC=$(VIEW_SDC_DIR)/fetx_ports.sdc \
 	  VIEW_FIGURES=$(VIEW_CHECK_DIR)/flat_slow.txt $(VIEW_RUN) scripts/check_views_timing.tcl > $(VIEW_SELFTEST)/missing_model.log 2>&1; \
 	  $(call views_expect,$(VIEW_SELFTEST)/missing_model.log,'cannot read the model')
+	@awk -f tests/cases/views_spef.awk $(VIEW_DIR)/fetx.spef > $(VIEW_SELFTEST)/damaged.spef
+	@VIEW_SPEF=$(VIEW_SELFTEST)/damaged.spef VIEW_FLOW_SPEF=$(BUILD)/final/fetx.spef VIEW_NETLIST=$(VIEW_DIR)/fetx.v \
+	  timeout $(VIEW_TIMEOUT) $(PYTHON_EXE) scripts/check_views_spef.py > $(VIEW_SELFTEST)/spef.log 2>&1; \
+	  $(call views_expect,$(VIEW_SELFTEST)/spef.log,'design fetx_damaged' 'T_UNIT 1 PS' 'another direction.*mac_ready' 'no parasitics: lane3_valid')
+	@awk -f tests/cases/views_spef_scaled.awk $(VIEW_DIR)/fetx.spef > $(VIEW_SELFTEST)/scaled.spef
+	@VIEW_SPEF=$(VIEW_SELFTEST)/scaled.spef VIEW_FLOW_SPEF=$(BUILD)/final/fetx.spef VIEW_NETLIST=$(VIEW_DIR)/fetx.v \
+	  timeout $(VIEW_TIMEOUT) $(PYTHON_EXE) scripts/check_views_spef.py > $(VIEW_SELFTEST)/spef_scaled.log 2>&1; \
+	  $(call views_expect,$(VIEW_SELFTEST)/spef_scaled.log,'total capacitance')
+	@head -c $$(( $$(stat -c %s $(VIEW_DIR)/fetx.spef) / 2 )) $(VIEW_DIR)/fetx.spef > $(VIEW_SELFTEST)/cut.spef
+	@VIEW_SPEF=$(VIEW_SELFTEST)/cut.spef VIEW_FLOW_SPEF=$(BUILD)/final/fetx.spef VIEW_NETLIST=$(VIEW_DIR)/fetx.v \
+	  timeout $(VIEW_TIMEOUT) $(PYTHON_EXE) scripts/check_views_spef.py > $(VIEW_SELFTEST)/spef_cut.log 2>&1; \
+	  $(call views_expect,$(VIEW_SELFTEST)/spef_cut.log,'cannot read parasitics')
