@@ -331,11 +331,32 @@ because make would otherwise rebuild every stage before it.
      - die size, pin names and directions of the abstract and of the
        netlist, pin shapes and layers, use and shapes of ``VDD`` and ``VSS``,
        obstructions up to M8
+   * - GDS
+     - the GDS in KLayout, the abstract beside it
+     - one top cell ``fetx`` on the abstract's outline, a drawing in every
+       cell but the macro, each pin label on its pin's layer and shape
+   * - SPEF
+     - the SPEF view, the routed netlist and the SPEF of the flow's final
+       extraction, read as text
+     - design name, units and delimiters, port names and directions,
+       parasitics of every signal net, total capacitance
    * - timing, one per corner
      - the flat design from the final database with the model constraints,
        the corner's libraries and the SPEF, and the model in OpenROAD inside
        a top of its own ports
      - the figures below, model against flat design
+
+The SPEF check counts as a signal net every net of the netlist with two
+pins or more (ports included), and fails when one of them has no ``*D_NET``
+or when the SPEF has a net that the netlist lacks. Nets of one pin (unused
+inputs and unloaded outputs) are counted but need no parasitics. Design name
+and ports are compared with the netlist, units and delimiters with the flow's
+extraction. The sum of every ``*D_NET`` total must be within 0.001% of the
+same sum in the flow's extraction, which allows for a SPEF rewritten with six
+digits. On route-10f the check found 142,239 signal nets, all with
+parasitics, and 83 nets of one pin: 22 unused input ports, which have
+parasitics, and 61 unloaded cell outputs, which have none. The total was
+246.235 pF in both files.
 
 Both sides of the timing check use the same drivers and loads, with clock
 uncertainty taken out and the clocks propagated, and the model is read with
@@ -381,8 +402,10 @@ the clock ports is off by about 25 ps and fails.
      - 1.03
      - -54.4 to 26.5, -54.8 to 27.0
 
-These checks leave out the GDS, which is not read back, and the SPEF, which
-enters the flat timing but is compared with nothing. The flat figures come
+Against the flow's extraction the SPEF check compares the total
+capacitance alone, so a change of less than 2.5 fF in one net's total is
+not found on route-10f, and the resistors and capacitors inside each net
+are not compared. The flat figures come
 from the router's timer, which also wrote the models, so an error common to
 both is not found. OpenROAD's own timing of the flat design from the DEF
 places the port budgets up to about 10 ps apart from it (the reference latency
