@@ -16,13 +16,4 @@ repair_design_test_free -slew_margin 5
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
-filler_placement $fill_cells
-global_connect
-
-file mkdir $build_dir/eco
-set route_report $build_dir/eco/drc.rpt
-route_detailed $route_report
-set route_finish_rounds 3
-tool_hook route_finish
-
-write_stage eco
+route_stage eco

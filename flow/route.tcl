@@ -7,17 +7,7 @@ set_parasitics
 read_guides $build_dir/groute/fetx.guide
 
 # fill and decap go in ahead of the wires, so the router keeps its spacing to them
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-file mkdir $build_dir/route
-set route_report $build_dir/route/drc.rpt
-route_detailed $route_report
-set route_finish_rounds 3
-tool_hook route_finish
-
-write_stage route
+route_stage route -check_placement
 
 # parasitics of the routed metal for the repair of the next stage, taken after the layout is written,
 # since extraction drops the router's patches. shorts that the router left would stop it

@@ -98,16 +98,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
-filler_placement $fill_cells
-global_connect
-
-file mkdir $build_dir/scan_eco
-set route_report $build_dir/scan_eco/drc.rpt
-route_detailed $route_report
-set route_finish_rounds 3
-tool_hook route_finish
-
-write_stage scan_eco
+route_stage scan_eco
 
 # parasitics for the functional repair of the next stage
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults

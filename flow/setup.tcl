@@ -147,6 +147,25 @@ proc route_detailed {report} {
     -droute_end_iter $route_end_iterations -verbose 1
 }
 
+# fill, detailed routing with its finishing rounds, and the stage's layout. the finishing hook runs at
+# global level and reads route_report and route_finish_rounds there
+proc route_stage {stage args} {
+  global build_dir fill_cells route_report route_finish_rounds
+  filler_placement $fill_cells
+  global_connect
+  if {"-check_placement" in $args} {
+    check_placement -verbose
+  }
+
+  file mkdir $build_dir/$stage
+  set route_report $build_dir/$stage/drc.rpt
+  route_detailed $route_report
+  set route_finish_rounds 3
+  tool_hook route_finish
+
+  write_stage $stage
+}
+
 # options of the router's own, kept with the tool settings
 proc tool_hook {name} {
   if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
