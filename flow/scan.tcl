@@ -36,9 +36,10 @@ proc clock_root {inst} {
 }
 
 proc stitch_scan_chains {} {
-  global scan_chains scan_end_exclude scan_root_order
+  global scan_chains scan_root_order
   set block [ord::get_db_block]
   set scan_enable [[$block findBTerm scan_en] getNet]
+  set barred [synchronizer_flops]
 
   # scan flops, their places and clock roots
   set flops {}
@@ -86,10 +87,14 @@ proc stitch_scan_chains {} {
       set order [concat $order $up $down]
     }
 
-    # a chain never ends on a synchronizer flop, which the crossing checks would take for a new crossing
+    # a chain never ends on a synchronizer flop or its source, which scan_out would then load as a
+    # second reader of the crossing (chains 10 and 12 of route-10d)
     set last [expr {[llength $order] - 1}]
-    while {[regexp $scan_end_exclude [[lindex $order $last 0] getName]]} {
+    while {$last >= 0 && [dict exists $barred [lindex $order $last 0]]} {
       incr last -1
+    }
+    if {$last < 0} {
+      error "scan: chain $chain holds synchronizer flops and their sources alone"
     }
     set order [concat [lrange $order 0 $last-1] [lrange $order $last+1 end] [list [lindex $order $last]]]
 
@@ -119,6 +124,7 @@ proc stitch_scan_chains {} {
     }
     puts "scan: chain $chain has [llength $order] flops and $hops hops between clock roots"
   }
+  check_scan_chain_ends [traced_scan_chains] $barred
 
   # gates that synthesis inferred have their test enable tied low, and must open while shifting
   set gates {}
@@ -141,6 +147,73 @@ proc stitch_scan_chains {} {
       remove_dead_drivers $old
     }
   }
+}
+
+# both stages of every synchronizer, by the names of the wrapper's flops, and the register that feeds
+# each first stage through buffers and inverters
+proc synchronizer_flops {} {
+  global scan_end_exclude
+  set block [ord::get_db_block]
+  set barred {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp $scan_end_exclude $name] || ![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
+      continue
+    }
+    dict set barred $inst "first stage"
+
+    set second [$block findInst [string map {_sync.capture _sync.q} $name]]
+    if {$second eq "NULL"} {
+      error "scan: synchronizer [$inst getName] has no second stage"
+    }
+    dict set barred $second "second stage"
+
+    set net [[$inst findITerm D] getNet]
+    set source ""
+    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+      set source [$driver getInst]
+      if {![regexp {^(BUF|INV)} [[$source getMaster] getName]]} {
+        break
+      }
+      set net [[$source findITerm A] getNet]
+    }
+    if {$source eq "" || ![regexp {^(SDF|DFF)} [[$source getMaster] getName]]} {
+      error "scan: synchronizer [$inst getName] is not fed from a register"
+    }
+    if {![dict exists $barred $source]} {
+      dict set barred $source "source of [$inst getName]"
+    }
+  }
+  if {![dict size $barred]} {
+    error "scan: no synchronizer flop matches $scan_end_exclude"
+  }
+  return $barred
+}
+
+# an error naming every chain that ends on a barred flop
+proc check_scan_chain_ends {orders barred} {
+  set ends {}
+  dict for {chain flops} $orders {
+    if {![llength $flops]} {
+      lappend ends "chain $chain has no flop"
+    } elseif {[dict exists $barred [lindex $flops end]]} {
+      set last [lindex $flops end]
+      lappend ends [string map {\\ {}} "chain $chain ends on [$last getName], [dict get $barred $last]"]
+    }
+  }
+  if {[llength $ends]} {
+    error "scan: [join $ends {; }]"
+  }
+  puts "scan: no chain of [dict size $orders] ends on the [dict size $barred] synchronizer flops and sources"
+}
+
+proc traced_scan_chains {} {
+  global scan_chains
+  set orders {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    dict set orders $chain [trace_scan_chain $chain]
+  }
+  return $orders
 }
 
 # the flops of a chain in shift order, through the buffers and inverters on its nets
@@ -405,6 +478,7 @@ proc order_scan_chains {} {
   }
   puts [format "scan: chains ordered by clock tree, hops %.0f um before and %.0f um after" \
     [ord::dbu_to_microns $before] [ord::dbu_to_microns $after]]
+  check_scan_chain_ends [traced_scan_chains] [synchronizer_flops]
 }
 
 proc chain_length {flops} {
