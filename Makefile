@@ -28,7 +28,7 @@ POWER_DIR ?= $(BUILD)/power
 include scripts/power.mk
 include scripts/views.mk
 
-.PHONY: all synth units units-run floorplan place cts scan_hold groute route scan_eco eco final gds views signoff route-check route-check-selftest scan-ends-selftest picture check-floorplan early model-test bench doc-picture ci clean FORCE
+.PHONY: all synth units units-run floorplan place cts scan_hold groute route scan_eco eco final gds views signoff route-check route-check-selftest scan-ends-selftest lane-launch-selftest picture check-floorplan early model-test bench doc-picture ci clean FORCE
 
 all: place picture check-floorplan
 
@@ -154,9 +154,13 @@ early: $(BUILD)/place/fetx.odb
 route-check: $(BUILD)/final/fetx.odb
 	scripts/check_route.sh $(BUILD)/eco/drc.rpt $(BUILD)/final/timing.txt signoff/pending
 
-# the placement stage's check of chain ends, on chains forced to end on a synchronizer's flop or source
+# the placement stage's checks of chain ends and lane pins, on chains forced to end on a synchronizer's
+# flop or source and on lane pins with cells added
 scan-ends-selftest: $(BUILD)/place/fetx.odb
 	$(PNR) scripts/scan_ends_selftest.tcl
+
+lane-launch-selftest: $(BUILD)/place/fetx.odb
+	$(PNR) scripts/lane_launch_selftest.tcl
 
 route-check-selftest:
 	@mkdir -p $(BUILD)/selftest
@@ -190,7 +194,7 @@ bench:
 	signoff run signoff/fetx.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench -j $(NUM_THREADS)
 
 ci: model-test bench xcheck
-	$(MAKE) final gds check-floorplan early scan-ends-selftest route-check-selftest route-check scan-shift equivalence
+	$(MAKE) final gds check-floorplan early scan-ends-selftest lane-launch-selftest route-check-selftest route-check scan-shift equivalence
 
 clean:
 	rm -rf $(BUILD)

@@ -24,26 +24,38 @@ unset_case_analysis [get_ports {test_mode scan_en scan_clk}]
 buffer_ports -inputs -outputs
 set_case_analysis 0 [get_ports {test_mode scan_en scan_clk}]
 
-# synthesis sizes some lane outputs with an inverter pair behind the xor, which made half of the data
-# pins of route-10a about 16 ps later than the rest. the pair is taken out, so every lane pin has the
-# same cells behind it
-set inverter_pairs 0
+# synthesis sizes some lane outputs with an inverter pair between the launch xor and the port buffer,
+# which made half of the data pins of route-10a about 16 ps later than the rest. the pair is taken out,
+# so every lane pin has the same cells behind it
+set lane_pins {}
 foreach port [$block getBTerms] {
-  if {![regexp {^lane[0-3]_(data|valid|clk)} [$port getName]]} {
+  if {[regexp {^lane[0-3]_(data\[[0-9]+\]|valid|clk)$} [$port getName]]} {
+    lappend lane_pins $port
+  }
+}
+
+set inverter_pairs 0
+foreach port $lane_pins {
+  set buffer [driver_inst [$port getNet]]
+  if {![string match BUF* [master_of $buffer]]} {
     continue
   }
-  set buffer_input [[[[$port getNet] getFirstOutput] getInst] findITerm A]
+  set buffer_input [$buffer findITerm A]
   set outer_net [$buffer_input getNet]
-  set outer [[$outer_net getFirstOutput] getInst]
-  if {![string match INV* [[$outer getMaster] getName]] || [llength [$outer_net getITerms]] != 2} {
+  set outer [driver_inst $outer_net]
+  if {![string match INV* [master_of $outer]] || [llength [$outer_net getITerms]] != 2} {
     continue
   }
   set inner_net [[$outer findITerm A] getNet]
-  set inner [[$inner_net getFirstOutput] getInst]
-  if {![string match INV* [[$inner getMaster] getName]] || [llength [$inner_net getITerms]] != 2} {
+  set inner [driver_inst $inner_net]
+  if {![string match INV* [master_of $inner]] || [llength [$inner_net getITerms]] != 2} {
     continue
   }
   set source_net [[$inner findITerm A] getNet]
+  set xor [driver_inst $source_net]
+  if {![string match XOR2* [master_of $xor]] || ![string match *.u_launch.* [$xor getName]]} {
+    continue
+  }
   $buffer_input disconnect
   odb::dbInst_destroy $outer
   odb::dbInst_destroy $inner
@@ -52,7 +64,18 @@ foreach port [$block getBTerms] {
   $buffer_input connect $source_net
   incr inverter_pairs
 }
-puts "place: lane inverter pairs removed $inverter_pairs"
+
+# every lane pin must now be driven by register, inverter, xor and port buffer
+set malformed {}
+foreach port $lane_pins {
+  if {![launch_structure $port]} {
+    lappend malformed [$port getName]
+  }
+}
+if {[llength $malformed]} {
+  error "place: [llength $malformed] lane pins are not driven by register, inverter, xor and buffer, such as [lrange $malformed 0 4]"
+}
+puts "place: lane inverter pairs removed $inverter_pairs, [llength $lane_pins] lane pins driven by register, inverter, xor and buffer"
 
 # each lane pin is driven by register, inverter, xor and port buffer. data and forwarded clock get the same
 # kinds of cell, join the lane fence and are kept from repair, which would otherwise size or pad them apart.

@@ -89,6 +89,46 @@ proc remove_dead_drivers {net} {
   odb::dbNet_destroy $net
 }
 
+# lane pin structure
+proc driver_inst {net} {
+  if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+proc master_of {inst} {
+  return [expr {$inst eq "" ? "" : [[$inst getMaster] getName]}]
+}
+
+# true where a lane pin hangs on a port buffer and a launch xor, with one inverter from a register on
+# each xor input that is not tied
+proc launch_structure {port} {
+  set buffer [driver_inst [$port getNet]]
+  if {![string match BUF* [master_of $buffer]]} {
+    return 0
+  }
+  set xor [driver_inst [[$buffer findITerm A] getNet]]
+  if {![string match XOR2* [master_of $xor]] || ![string match *.u_launch.* [$xor getName]]} {
+    return 0
+  }
+  set registers 0
+  foreach pin {A B} {
+    set inverter [driver_inst [[$xor findITerm $pin] getNet]]
+    if {[string match TIE* [master_of $inverter]]} {
+      continue
+    }
+    if {![string match INV* [master_of $inverter]]} {
+      return 0
+    }
+    if {![regexp {^SDF[HL]x} [master_of [driver_inst [[$inverter findITerm A] getNet]]]]} {
+      return 0
+    }
+    incr registers
+  }
+  return [expr {$registers > 0}]
+}
+
 # slack by clock, paths, cells by threshold voltage and area of a stage
 proc write_reports {stage} {
   global build_dir
