@@ -190,21 +190,42 @@ proc synchronizer_flops {} {
   return $barred
 }
 
-# an error naming every chain that ends on a barred flop
+# an error naming every chain that ends on a barred flop, or whose trace stops short of its scan_out
 proc check_scan_chain_ends {orders barred} {
   set ends {}
   dict for {chain flops} $orders {
+    set last [lindex $flops end]
     if {![llength $flops]} {
       lappend ends "chain $chain has no flop"
-    } elseif {[dict exists $barred [lindex $flops end]]} {
-      set last [lindex $flops end]
+    } elseif {[dict exists $barred $last]} {
       lappend ends [string map {\\ {}} "chain $chain ends on [$last getName], [dict get $barred $last]"]
+    } elseif {![reaches_scan_out [[$last findITerm QN] getNet] $chain]} {
+      lappend ends [string map {\\ {}} "chain $chain is traced to [$last getName], which does not reach scan_out\[$chain\]"]
     }
   }
   if {[llength $ends]} {
     error "scan: [join $ends {; }]"
   }
   puts "scan: no chain of [dict size $orders] ends on the [dict size $barred] synchronizer flops and sources"
+}
+
+proc reaches_scan_out {net chain} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach port [$net getBTerms] {
+      if {[$port getName] eq "scan_out\[$chain\]"} {
+        return 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return 0
 }
 
 proc traced_scan_chains {} {
@@ -216,7 +237,8 @@ proc traced_scan_chains {} {
   return $orders
 }
 
-# the flops of a chain in shift order, through the buffers and inverters on its nets
+# the flops of a chain in shift order, through the buffers and inverters on its nets. repair drives
+# some scan inputs from clock inverters (CKINV) and hold buffers (HB), which the trace must pass
 proc trace_scan_chain {chain} {
   set block [ord::get_db_block]
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -234,7 +256,7 @@ proc trace_scan_chain {chain} {
       if {$pin eq "SI" && [regexp {^SDF[HL]x} $master]} {
         lappend order $inst
         lappend nets [[$inst findITerm QN] getNet]
-      } elseif {$pin eq "A" && [regexp {^(BUF|INV)} $master]} {
+      } elseif {$pin eq "A" && [regexp {^(BUF|INV|CKINV|HB)} $master]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }

@@ -7,7 +7,8 @@ set barred [synchronizer_flops]
 set orders [traced_scan_chains]
 check_scan_chain_ends $orders $barred
 
-# each case moves one flop to the end of a chain, which the check must refuse
+# each case moves one flop to the end of a chain, which the check must refuse. the last case is no
+# synchronizer flop, and is refused because it does not reach scan_out
 set cases [open tests/cases/scan_chain_ends.txt]
 set failures 0
 set count 0
