@@ -242,7 +242,9 @@ every later repair. Left to repair, the data path was sized to x4 SLVT cells
 while the clock path, which the repair treats as clock network, stayed at x1
 RVT, and the two arrived 146 ps apart at the slow corner. Synthesis can also
 put an inverter pair between an XOR and its port, which made half the data
-pins of route-10a 16 ps late, so placement takes such pairs out.
+pins of route-10a 16 ps late, so placement takes such pairs out. Placement
+then stops with an error on any lane pin that is not driven by exactly these
+four cells.
 
 The forwarded clock's register, XOR and port buffer are SLVT, and every other
 launch cell is LVT. The forwarded rising edge comes from the falling toggle,

@@ -243,7 +243,11 @@ roots then lands on an earlier clock. The path from ``scan_clk`` to the root
 muxes is kept from repair, so that no repair sets one lane's tree apart from
 another's in shift mode. The scan input after each lane launch register
 hangs on a buffer at that register, so every launch register drives the same
-two inputs. No chain ends on the first stage of a synchronizer. ASAP7 scan flops
+two inputs. No chain ends on either flop of a synchronizer or on the register
+that feeds its first stage. Such an end lets the crossing reach ``scan_out``
+too, which the crossings check fails (route-10d). The flow stops with an
+error if a chain ends on one after stitching or after the chains are
+reordered on the built trees. ASAP7 scan flops
 give only QN, so every chain inverts. The test enables of clock gates that
 synthesis inferred are tied low in the netlist, and stitching moves them to
 ``scan_en``. The ``scan_en`` net gets its buffer tree from the placement
