@@ -204,15 +204,20 @@ places these gates, each a ``fetx_clock_gate``:
      - core root, ungated branch
      - the writer answers a bounds write
      - the region shadow read back through ``REGION``
+   * - ``u_regs.u_core_regs.u_read_gate``
+     - core root, ungated branch
+     - a register read is taken, or its first stage is under way
+     - the two stages of the core register read pipeline
 
 The pointers and handshake flops of each lane FIFO stay on the ungated
 branch. So do the threshold flags of the writer, because ``DELETE_THRESHOLD``
 can change while no traffic flows, and the done and ok flags of the bounds
 write, which fall in the cycle after the request. In the core registers the
-request and response state and the read pipeline stay ungated as well, since
-they change in cycles without a write. In idle the payload is written only
-for overhead blocks, every other block rewrites the idle code already stored,
-no client has a fill and the registers are not written, so these gates stay
+request and response state stay ungated as well, since they change in cycles
+without a write. In idle the payload is written only for overhead blocks and
+zero only where an idle or error block replaces one, every other block
+rewrites the idle code already stored,
+no client has a fill and the registers are neither written nor read, so these gates stay
 shut nearly every cycle and their subtrees, with the gates that synthesis
 infers below them, stop toggling.
 
@@ -221,9 +226,10 @@ edge that writes, and the gate passes that very edge, so waking costs no cycle
 at any gate in the table. The gates sit close to the root and get their clock
 about 200 ps ahead of the flops they feed. An enable therefore has the core
 period less that 200 ps to reach its gate, and each is kept a few gates deep
-from registers. The payload enable is taken from the registered write valids
-and types ahead of the rotation onto the write lanes. The configuration enable
-is the request valid and write flags of the handshake, and the shadow enable
+from registers. The payload row enables, like the type row enables, compare
+each rotated write code with the stored one. The configuration and read enables
+are the request valid and write flags of the handshake (with the read's own
+first-stage flag), and the shadow enable
 the wait flag of the bounds write and the writer's registered done flag. The
 type enable is the deepest, because it compares each rotated write code with
 the stored one. The region enable takes the ingress active flag in place of

@@ -573,8 +573,9 @@ FIFO write side stay on the ungated branch, except for registers behind gates
 of their own on that branch. Each row of eight payload words of a lane FIFO is
 clocked only in cycles that load one of its words, and each row of eight type
 codes only in cycles that change one of its codes. A word loads a payload
-block, or zero when an idle or error block replaces a payload block, and every
-word is cleared while the write side is in reset. The words of idle and error
+block, or zero when an idle or error block replaces a payload block. A reset
+of the write side sets every type code to payload, so the first pass after it
+clears every word. The words of idle and error
 blocks are therefore zero, so the read multiplexer stays still while the lanes
 send idle blocks. The writer's region state and
 flush registers are clocked only in cycles with a word in the writer, ingress
@@ -584,7 +585,11 @@ blocks decided, a refill counted or a read in flight, or a clear or flush is
 under way. The core configuration registers (calendars, ``CAL_SELECT``,
 ``LANE_ENABLE``, the AM and overhead settings, ``GROUP_ID`` and
 ``DELETE_THRESHOLD``) are clocked only in cycles that take a register write,
-and the region shadow only in cycles that complete a bounds write. The enables
+the region shadow only in cycles that complete a bounds write, and the two
+stages of the register read pipeline only in the two cycles of a read. The
+counters take an event's client number only with the event and zero
+otherwise, so their client compares stay still while the walk passes idle
+slots. The enables
 act in the cycle they are computed, so a gated register is written at the same
 edge as it would be on the ungated branch. Each lane clock ``lane<n>_tx``
 comes from its own gate on ``phy_tx_clk``. ``fetx_clock_gate`` is an ``ICGx4`` cell and

@@ -220,6 +220,20 @@ module fetx_core_regs
   assign counter_read_kind = {client_register[2], client_register[0]};
   assign counter_read_other = is_general;
 
+  // read gate
+  logic read_first;
+  logic read_second;
+  logic read_clk;
+
+  // A same-cycle enable from the handshake registers, like the configuration
+  // gate. The two read stages are clocked only in the two cycles of a read.
+  fetx_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    ((request_valid && !request_write) || read_first || reset),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
   // read first stage
   logic [CLIENT_GROUPS*8-1:0][14:0] client_item;
   logic [CAL_GROUPS-1:0][6:0]       cal_group;
@@ -234,7 +248,7 @@ module fetx_core_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     for (int g = 0; g < CAL_GROUPS; g++) begin
       cal_group[g] <= is_cal_b ? cal_b_entry[8*g + int'(slot[2:0])] : cal_a_entry[8*g + int'(slot[2:0])];
     end
@@ -243,7 +257,7 @@ module fetx_core_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     case (general_index)
       4'd2: general_value <= {9'd0, cal_active, 7'd0, cal_select};
       4'd3: general_value <= {14'd0, lane_enable};
@@ -269,7 +283,7 @@ module fetx_core_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (is_general) begin
       read_data <= {14'd0, general_value};
     end else if (!is_client) begin
@@ -282,9 +296,6 @@ module fetx_core_regs
   end
 
   // responses
-  logic read_first;
-  logic read_second;
-
   always_ff @(posedge clk) begin
     if (reset) begin
       read_first <= 1'b0;

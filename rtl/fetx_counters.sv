@@ -56,12 +56,17 @@ module fetx_counters
     end
   end
 
+  // A client number is taken only with its event and is zero otherwise. The
+  // walk presents the client of every slot in idle too, and the compares
+  // below would follow it every cycle.
   always_ff @(posedge core_clk) begin
-    event_drop_client <= drop_client;
-    event_frame_client <= frame_client;
-    event_frame_count <= frame_count;
-    event_out_client <= out_client;
-    event_underrun_client <= underrun_client;
+    event_drop_client <= drop_valid ? drop_client : '0;
+    event_frame_client <= frame_valid ? frame_client : '0;
+    event_frame_count <= frame_valid ? frame_count : '0;
+    for (int position = 0; position < WALK_WIDTH; position++) begin
+      event_out_client[position*CLIENT_BITS +: CLIENT_BITS] <= out_valid[position] ? out_client[position*CLIENT_BITS +: CLIENT_BITS] : '0;
+      event_underrun_client[position*CLIENT_BITS +: CLIENT_BITS] <= underrun_valid[position] ? underrun_client[position*CLIENT_BITS +: CLIENT_BITS] : '0;
+    end
   end
 
   assign event_any = event_drop_valid || event_drop_other || event_frame_valid || |event_out_valid || |event_underrun_valid;

@@ -39,7 +39,7 @@ module fetx_lane_fifo
   endfunction
 
   // storage
-  logic [BLOCK_BITS-1:0] payload [LANE_FIFO_BLOCKS];
+  logic [LANE_FIFO_BLOCKS-1:0][BLOCK_BITS-1:0] payload;
   logic [LANE_FIFO_BLOCKS-1:0][1:0] block_type;
 
   // write side
@@ -225,7 +225,9 @@ module fetx_lane_fifo
 
     for (genvar lane = 0; lane < ROTATE_LANES; lane++) begin : g_code
       always_ff @(posedge type_clk[row]) begin
-        if (slot_write[row*ROTATE_LANES + lane]) begin
+        if (wr_reset) begin
+          block_type[row*ROTATE_LANES + lane] <= TYPE_PAYLOAD;
+        end else if (slot_write[row*ROTATE_LANES + lane]) begin
           block_type[row*ROTATE_LANES + lane] <= lane_type[lane];
         end
       end
@@ -233,13 +235,15 @@ module fetx_lane_fifo
   end
 
   // A slot that held a payload block is cleared when another type replaces
-  // it, and every slot is cleared in reset. Stale words would otherwise pass
-  // through the read multiplexer on every lane cycle, although the launch
-  // sends constants for idle and error blocks.
+  // it, and a reset marks every slot as payload so that the first pass clears
+  // them all. Stale words would otherwise pass through the read multiplexer on
+  // every lane cycle, although the launch sends constants for idle and error
+  // blocks. The reset stays out of the slot enables, which synthesis turns
+  // into clock gates only while they are free of it.
   always_comb begin
     for (int slot = 0; slot < LANE_FIFO_BLOCKS; slot++) begin
-      payload_load[slot] = wr_reset || (slot_write[slot]
-        && (lane_type[slot % ROTATE_LANES] == TYPE_PAYLOAD || block_type[slot] == TYPE_PAYLOAD));
+      payload_load[slot] = slot_write[slot]
+        && (lane_type[slot % ROTATE_LANES] == TYPE_PAYLOAD || block_type[slot] == TYPE_PAYLOAD);
     end
   end
 
@@ -248,7 +252,7 @@ module fetx_lane_fifo
   for (genvar row = 0; row < ROWS; row++) begin : g_payload_row
     fetx_clock_gate u_payload_gate (
       .clk       (wr_clk),
-      .enable    (payload_load[row*ROTATE_LANES +: ROTATE_LANES] != '0),
+      .enable    (payload_load[row*ROTATE_LANES +: ROTATE_LANES] != '0 || wr_reset),
       .scan_en   (scan_en),
       .gated_clk (payload_clk[row])
     );
