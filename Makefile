@@ -28,7 +28,7 @@ POWER_DIR ?= $(BUILD)/power
 include scripts/power.mk
 include scripts/views.mk
 
-.PHONY: all synth units units-run floorplan place cts scan_hold groute route scan_eco eco final gds views signoff route-check route-check-selftest scan-ends-selftest lane-launch-selftest picture check-floorplan early model-test bench doc-picture ci clean FORCE
+.PHONY: all synth units units-run floorplan place cts scan_hold groute route scan_eco eco recover final gds views signoff route-check route-check-selftest scan-ends-selftest lane-launch-selftest picture check-floorplan early model-test bench doc-picture ci clean FORCE
 
 all: place picture check-floorplan
 
@@ -41,6 +41,7 @@ groute: $(BUILD)/groute/fetx.odb
 route: $(BUILD)/route/fetx.odb
 scan_eco: $(BUILD)/scan_eco/fetx.odb
 eco: $(BUILD)/eco/fetx.odb
+recover: $(BUILD)/recover/fetx.odb
 final: $(BUILD)/final/fetx.odb
 gds: $(BUILD)/final/fetx.gds
 picture: $(BUILD)/place/fetx.png
@@ -60,9 +61,10 @@ $(HASH_DIR)/cts.sha: $(BUILD)/place/fetx.odb $(FLOW_COMMON) flow/cts.tcl flow/cl
 $(HASH_DIR)/scan_hold.sha: $(BUILD)/cts/fetx.odb $(FLOW_COMMON) flow/scan_hold.tcl flow/scan.tcl $(wildcard $(FLOW_HOOKS)/repair_*.tcl)
 $(HASH_DIR)/groute.sha: $(BUILD)/scan_hold/fetx.odb $(FLOW_COMMON) flow/groute.tcl $(wildcard $(FLOW_HOOKS)/repair_*.tcl)
 $(HASH_DIR)/route.sha: $(BUILD)/groute/fetx.odb $(FLOW_COMMON) flow/route.tcl $(wildcard $(FLOW_HOOKS)/route_*.tcl)
-$(HASH_DIR)/scan_eco.sha: $(BUILD)/route/fetx.odb $(FLOW_COMMON) flow/scan_eco.tcl flow/scan.tcl $(wildcard $(FLOW_HOOKS)/route_*.tcl $(FLOW_HOOKS)/repair_*.tcl)
+$(HASH_DIR)/scan_eco.sha: $(BUILD)/route/fetx.odb $(FLOW_COMMON) flow/scan_eco.tcl $(wildcard $(FLOW_HOOKS)/route_*.tcl $(FLOW_HOOKS)/repair_*.tcl)
 $(HASH_DIR)/eco.sha: $(BUILD)/scan_eco/fetx.odb $(FLOW_COMMON) flow/eco.tcl $(wildcard $(FLOW_HOOKS)/route_*.tcl $(FLOW_HOOKS)/repair_*.tcl)
-$(HASH_DIR)/final.sha: $(BUILD)/eco/fetx.odb $(FLOW_COMMON) flow/final.tcl
+$(HASH_DIR)/recover.sha: $(BUILD)/eco/fetx.odb $(FLOW_COMMON) flow/recover.tcl
+$(HASH_DIR)/final.sha: $(BUILD)/recover/fetx.odb $(FLOW_COMMON) flow/final.tcl
 
 $(SYNTH_DIR)/fetx.v: $(HASH_DIR)/synth.sha
 	@mkdir -p $(@D)
@@ -108,6 +110,10 @@ $(BUILD)/scan_eco/fetx.odb: $(HASH_DIR)/scan_eco.sha
 $(BUILD)/eco/fetx.odb: $(HASH_DIR)/eco.sha
 	@mkdir -p $(@D)
 	$(PNR) -log $(@D)/eco.log flow/eco.tcl
+
+$(BUILD)/recover/fetx.odb: $(HASH_DIR)/recover.sha
+	@mkdir -p $(@D)
+	$(PNR) -log $(@D)/recover.log flow/recover.tcl
 
 $(BUILD)/final/fetx.odb: $(HASH_DIR)/final.sha
 	@mkdir -p $(@D)

@@ -2,7 +2,7 @@ set corners {slow fast}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 
-read_stage eco
+read_stage recover
 set_parasitics
 
 # the layout is written ahead of extraction, which drops the router's patches

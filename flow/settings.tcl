@@ -67,6 +67,10 @@ set lane_spine_offset 0.54
 set cts_setup_margin 20
 set setup_margin 5
 set hold_margin 5
+# threshold recovery after routing: setup slack kept at the slow corner, and the slack above which
+# a cell takes one class step in each round
+set recover_setup_margin 15
+set recover_guards {150 100 70 50 35 25}
 # shift-mode hold is repaired before routing only, so it keeps more in hand for what routing adds
 set scan_hold_margin 15
 
