@@ -57,14 +57,15 @@ module fetx_queues
     end
   end
 
-  // first select
+  // first select, still unless its position loads, so that the client and
+  // lane of an idle slot do not sweep the entries through it
   always_comb begin
     for (int j = 0; j < WALK_WIDTH; j++) begin
       selected[j] = '0;
       read_end[j] = 1'b0;
       for (int c = 0; c < CLIENTS; c++) begin
         for (int l = 0; l < RA_DEPTH; l++) begin
-          selected[j] = selected[j] | ({BLOCK_BITS{read_client[j][c] && read_lane[j][l]}} & entry[c][l][BLOCK_BITS-1:0]);
+          selected[j] = selected[j] | ({BLOCK_BITS{read_load[j] && read_client[j][c] && read_lane[j][l]}} & entry[c][l][BLOCK_BITS-1:0]);
           read_end[j] = read_end[j] | (end_client[j][c] && end_lane[j][l] && entry[c][l][BLOCK_BITS]);
         end
       end

@@ -31,10 +31,18 @@ module fetx_select
 
   assign open = lane_enable & lane_running;
 
-  // overhead payload replaces the queue read at its position
+  // Overhead payload replaces the queue read at its position, and a position
+  // without a payload block presents zero. The queue reads hold their last
+  // blocks, and the crossbar below would otherwise sweep them across every
+  // lane input each cycle while the walk passes idle slots.
   always_comb begin
     for (int j = 0; j < WALK_WIDTH; j++) begin
-      payload[j] = emit_overhead[j] ? overhead_data : read_data[j];
+      if (emit_type[j] != TYPE_PAYLOAD)
+        payload[j] = '0;
+      else if (emit_overhead[j])
+        payload[j] = overhead_data;
+      else
+        payload[j] = read_data[j];
       position_instance[j] = 3'(j) < emit_split ? emit_instance : emit_instance + 2'd1;
     end
   end
