@@ -64,7 +64,7 @@ $(HASH_DIR)/route.sha: $(BUILD)/groute/fetx.odb $(FLOW_COMMON) flow/route.tcl $(
 $(HASH_DIR)/scan_eco.sha: $(BUILD)/route/fetx.odb $(FLOW_COMMON) flow/scan_eco.tcl $(wildcard $(FLOW_HOOKS)/route_*.tcl $(FLOW_HOOKS)/repair_*.tcl)
 $(HASH_DIR)/eco.sha: $(BUILD)/scan_eco/fetx.odb $(FLOW_COMMON) flow/eco.tcl $(wildcard $(FLOW_HOOKS)/route_*.tcl $(FLOW_HOOKS)/repair_*.tcl)
 $(HASH_DIR)/recover.sha: $(BUILD)/eco/fetx.odb $(FLOW_COMMON) flow/recover.tcl
-$(HASH_DIR)/final.sha: $(BUILD)/recover/fetx.odb $(FLOW_COMMON) flow/final.tcl
+$(HASH_DIR)/final.sha: $(BUILD)/recover/fetx.odb $(FLOW_COMMON) flow/final.tcl flow/lane_centre.tcl
 
 $(SYNTH_DIR)/fetx.v: $(HASH_DIR)/synth.sha
 	@mkdir -p $(@D)
@@ -115,9 +115,19 @@ $(BUILD)/recover/fetx.odb: $(HASH_DIR)/recover.sha
 	@mkdir -p $(@D)
 	$(PNR) -log $(@D)/recover.log flow/recover.tcl
 
+# the forwarded clocks are centred on their lanes' data after extraction, one corner and inverter class a session
 $(BUILD)/final/fetx.odb: $(HASH_DIR)/final.sha
 	@mkdir -p $(@D)
 	$(PNR) -log $(@D)/final.log flow/final.tcl
+	pids=""; \
+	for corner in slow fast; do \
+	  for class in L SL R; do \
+	    CENTRE_STEP=measure CENTRE_CORNER=$$corner CENTRE_CLASS=$$class $(OPENROAD) -exit -no_splash -threads 2 flow/lane_centre.tcl \
+	      > $(@D)/centre_$${corner}_$$class.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	done; \
+	for pid in $$pids; do wait $$pid || exit 1; done
+	CENTRE_STEP=apply $(PNR) -log $(@D)/centre.log flow/lane_centre.tcl
 
 # the layout merged with the cells' own layouts by KLayout; the macros have no layout of their own
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

@@ -589,7 +589,9 @@ the region shadow only in cycles that complete a bounds write, and the two
 stages of the register read pipeline only in the two cycles of a read. The
 counters take an event's client number only with the event and zero
 otherwise, so their client compares stay still while the walk passes idle
-slots. The enables
+slots. For the same reason a walk position without a payload block presents
+zero to the select crossbar, and the first select of the read-ahead queues
+passes an entry only for a position that loads. The enables
 act in the cycle they are computed, so a gated register is written at the same
 edge as it would be on the ungated branch. Each lane clock ``lane<n>_tx``
 comes from its own gate on ``phy_tx_clk``. ``fetx_clock_gate`` is an ``ICGx4`` cell and
