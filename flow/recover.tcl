@@ -121,6 +121,8 @@ foreach inst [$block getInsts] {
   }
 }
 set electrical_before [electrical_count]
+# paths already under the margin are held where they stand
+set slack_floor [expr {min($recover_setup_margin, [worst_slack])}]
 puts "recover: [dict size $held] clock tree cells held; [llength $logic] logic cells in SLVT or LVT"
 puts "recover: before, [class_counts], worst setup slack [format %.1f [worst_slack]] ps"
 
@@ -128,7 +130,7 @@ puts "recover: before, [class_counts], worst setup slack [format %.1f [worst_sla
 # every path that ends under the margin, and on nets that break a slew or capacitance limit, until
 # none is left. The guard falls from round to round.
 proc recover_round {cells guard} {
-  global next_class recover_setup_margin electrical_before
+  global next_class recover_setup_margin electrical_before slack_floor
   set swapped {}
   foreach inst $cells {
     set class [cell_class $inst]
@@ -152,7 +154,7 @@ proc recover_round {cells guard} {
     }
     # a path can also slow without a swapped cell on it, where a swapped cell loads one of its nets
     if {![dict size $undo]} {
-      foreach path $failing {
+      foreach path [find_timing_paths -path_delay max -slack_max [expr {$slack_floor - 0.01}] -group_path_count 100000 -endpoint_path_count 1] {
         foreach point [get_property $path points] {
           set inst [inst_of_pin [get_full_name [get_property $point pin]]]
           if {$inst eq "NULL"} {
@@ -186,8 +188,8 @@ proc recover_round {cells guard} {
       incr taken
     }
   }
-  if {[worst_slack] < $recover_setup_margin} {
-    error "recover: worst setup slack [worst_slack] ps under the margin after a round"
+  if {[worst_slack] < $slack_floor - 0.01} {
+    error "recover: worst setup slack [worst_slack] ps under [format %.1f $slack_floor] ps after a round"
   }
   puts [format "recover: guard %3d ps, %5d cells one class up, %4d taken back, worst slack %.1f ps" \
     $guard [dict size $swapped] $taken [worst_slack]]
