@@ -264,6 +264,15 @@ window still sat a few picoseconds early at SS in every layout from route-9i
 to route-9q, and the LVT inverter moves the rising edge about 2.5 ps later at
 SS and 1 ps at FF (route-9r, route-10d).
 
+The window still moves by a few picoseconds from one layout to the next,
+which is as much as the margin, so ``make final`` centres each lane once the
+layout is extracted. It times every lane pin against its forwarded clock at
+SS and at FF, one corner and one class a session, with the forwarded clock's
+two inverters (one behind each toggle register) as LVT, SLVT and RVT, and
+gives each lane the class with the largest worst slack over setup and hold at
+both corners. The inverters keep their footprint, so no wire moves. SLVT
+moves the forwarded edge about 2 ps earlier at SS and RVT about 4 ps later.
+
 The 132 data registers, the valid register and both toggle registers of a
 lane hang on a tree of their own, built by ``flow/clock_lanes.tcl`` after the
 tree builder: a centre buffer on the lane gate's output drives one
