@@ -259,9 +259,33 @@ and every model test passes, and the layout is signed off.
        synchronizer, which then reached ``scan_out`` besides its
        synchronizer.
      - minor
-     - The scan ECO on the routed layout moves the latest flop of such a
-       chain that is neither a synchronizer's capture flop nor its source to
-       the chain's end.
-     - sign-off's crossings check, ``make scan-shift``
-     - pass: crossings 12 of 12 and scan shift through every chain
-       (route-10f); fail in route-10d
+     - The stitch at placement keeps chain ends off both flops of every
+       synchronizer and off the register that feeds its first stage, and
+       stops with an error if a chain still ends there. The scan ECO of
+       release 1.0, which mended such ends on the routed layout, is gone.
+     - sign-off's crossings check, ``make scan-shift``,
+       ``make scan-ends-selftest``
+     - pass: scan shift through every chain (route-11c); fail in route-10d
+   * - C13
+     - At SS, the idle ratio of release 1.0 was 20.8%. Each lane FIFO's read
+       multiplexer swept stale payload words (random after power-up, old
+       client blocks after traffic) every lane cycle although idle and error
+       blocks are sent as constants, and 2.1 mW of leakage sat in SLVT cells.
+     - serious
+     - A payload word is cleared when an idle or error block replaces it,
+       each row of words has its own gate, the register read pipeline has a
+       gate, and a recovery stage moves logic with setup slack to a higher
+       threshold on the routed layout.
+     - ``make idle-power`` at SS, TT and FF, runs/route-11.rst
+     - open: 18.5% at SS on route-11c (TT 15.6%, FF 15.7%), limit 18%
+       (signoff/pending)
+   * - C14
+     - The lane window at SS moved by a few picoseconds between layouts,
+       as much as its margin: lane 0 of route-11a missed setup by 0.6 ps
+       with 5.9 ps of hold in hand.
+     - serious
+     - After extraction each lane's forwarded-clock inverters take the
+       threshold class that gives the largest worst slack over setup and hold
+       at SS and FF.
+     - ``make pin-timing``, runs/route-11.rst
+     - pass: SS setup +1.4 ps, hold +1.8 ps or more (route-11c)
