@@ -1,11 +1,14 @@
 Idle power ratio
 ================
 
-The requirement is an idle standard-cell power of at most 18% of full load.
-``make idle-power`` measures both runs at the typical corner on the routed
+The requirement is an idle standard-cell power of at most 18% of full load,
+at SS like every target. ``make idle-power`` measures both runs on the routed
 netlist with its extracted parasitics and the clock trees built, with
-activity from the bench in the simulator on that netlist. The macros' power
-is left out of both sides.
+activity from the bench in the simulator on that netlist, at SS, TT and FF
+side by side. It holds the SS figure to the limit and reports the other two.
+The three corners share the one extraction that the kit's rules give, and
+one activity. The macros' power is left out of both sides. Runs up to
+release 1.0 were judged at TT.
 
 Activity runs
 -------------
@@ -243,3 +246,115 @@ cause. The ratio meets the 18% limit by 0.8 points.
 
 The figures rest on the typical-only SRAM model for the clock pins of the
 macros and are estimates. Not measured: the ratio at SS or FF.
+
+Three corners
+-------------
+
+At SS the cells leak about seven times as much as at TT, and most of it is in
+SLVT cells, so the ratio rises there. Route-10f is the layout of release 1.0;
+route-11c is the layout of this release (runs/route-11.rst). Both use the
+bench runs, seed and window above.
+
+.. list-table:: Standard cells, mW (internal / switching / leakage, total)
+   :header-rows: 1
+
+   * - Run
+     - Corner
+     - Idle
+     - Full load
+     - Ratio
+   * - route-10f
+     - SS
+     - 6.03 / 4.10 / 2.68, 12.81
+     - 35.32 / 24.02 / 2.27, 61.61
+     - 20.8%
+   * - route-10f
+     - TT
+     - 6.75 / 5.28 / 0.39, 12.42
+     - 41.03 / 30.80 / 0.33, 72.16
+     - 17.2%
+   * - route-10f
+     - FF
+     - 9.07 / 6.81 / 0.24, 16.12
+     - 54.12 / 39.41 / 0.21, 93.73
+     - 17.2%
+   * - route-11c
+     - SS
+     - 5.27 / 3.81 / 1.97, 11.05
+     - 34.44 / 23.69 / 1.68, 59.81
+     - 18.5%
+   * - route-11c
+     - TT
+     - 6.00 / 4.92 / 0.27, 11.19
+     - 41.05 / 30.31 / 0.23, 71.59
+     - 15.6%
+   * - route-11c
+     - FF
+     - 8.02 / 6.37 / 0.17, 14.56
+     - 54.09 / 38.68 / 0.15, 92.92
+     - 15.7%
+
+.. list-table:: Idle leakage at SS by threshold class, mW (cells, fill and decap included)
+   :header-rows: 1
+
+   * - Class
+     - route-10f
+     - route-11c
+   * - SLVT
+     - 2.106 (29,961)
+     - 1.465 (22,592)
+   * - LVT
+     - 0.319 (34,972)
+     - 0.215 (22,107)
+   * - RVT
+     - 0.257 (214,403)
+     - 0.294 (235,560)
+
+Of route-11c's 1.97 mW of idle leakage at SS, the clock trees hold 1.06 mW,
+logic 0.63 mW and registers 0.28 mW; the gated trees of the refill and
+encoder branches alone leak 0.37 mW while they stand still. Route-10f had
+1.51 mW in logic before the threshold recovery.
+
+.. list-table:: Idle power at SS by unit, mW (register / logic / clock)
+   :header-rows: 1
+
+   * - Unit
+     - route-10f
+     - route-11c
+   * - ungated core tree
+     - 2.91
+     - 2.81
+   * - walk
+     - 0.54 / 0.46 / 0.13
+     - 0.56 / 0.39 / 0.12
+   * - placement
+     - 0.36 / 0.45 / 0.10
+     - 0.36 / 0.34 / 0.09
+   * - select
+     - 0.17 / 0.53 / 0.15
+     - 0.21 / 0.45 / 0.11
+   * - each lane launch
+     - 0.17 / 0.37 to 0.48 / 0.05
+     - 0.17 / 0.20 to 0.25 / 0.05
+   * - each lane FIFO
+     - 0.15 / 0.23 to 0.25 / 0.03 to 0.09
+     - 0.15 / 0.21 to 0.22 / 0.05 to 0.06
+   * - queues
+     - 0.02 / 0.45 / 0.07
+     - 0.02 / 0.14 / 0.09
+   * - core registers
+     - 0.20 / 0.02 / 0.00
+     - 0.03 / 0.01 / 0.01
+   * - logic between clocks (in the lane launch rows)
+     - 1.13
+     - 0.31
+
+By clock, route-11c spends 8.66 mW of its idle power at SS on ``core_clk``,
+0.44 to 0.45 mW on each lane clock, 0.31 mW in logic between clocks, 0.20 mW
+on ``phy_tx_clk`` and 0.10 mW on ``fab_clk``. The per-cell listings
+(``SS/idle-cells.txt`` and the others under ``build/fetx/power/final``) give
+each cell's total and leakage power with its unit, kind, clock and class.
+
+The SS ratio stays above the limit. What acted on it, and what remains, is in
+runs/route-11.rst; the item stands in signoff/pending.
+

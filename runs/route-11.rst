@@ -124,7 +124,7 @@ which stopped the stage until it held such paths where they stand (commit
      - +1.4 / +1.8 ps
      - 299.7 to 352.4 ps
      - 88
-     - see runs/idle-power.rst
+     - 18.5%
 
 Every layout routed with no marker and no negative slack in
 ``make route-check``. Route-11c also passes ``make pin-timing`` at both
