@@ -9,6 +9,45 @@ out derates and uncertainty and must be at least 600 ps. The spread is the
 earliest and latest data change at a lane's pins, less the forwarded clock's
 rising edge at ``lane<n>_clk``.
 
+Route-11c
+---------
+
+Route-11c is the layout of this tree (runs/route-11.rst), built by ``make
+final`` at eight threads, with each lane's forwarded-clock inverters set
+after extraction by the lane centring of ``make final``: LVT on every lane
+of this layout (worst slack over setup and hold at both corners 1.6, 2.4,
+1.4 and 1.5 ps). ``make pin-timing``:
+
+::
+
+   slack with the constraints' output delays, uncertainty and derates
+   lane corner setup_slack worst_setup_port   hold_slack worst_hold_port    result
+   0    slow          1.6 lane0_data[5]             3.8 lane0_data[100]      PASS
+   1    slow          2.4 lane1_data[89]            2.6 lane1_data[103]      PASS
+   2    slow          1.4 lane2_data[58]            4.3 lane2_data[33]       PASS
+   3    slow          1.5 lane3_data[125]           1.8 lane3_data[97]       PASS
+   0    fast         23.1 lane0_data[5]             6.1 lane0_data[100]      PASS
+   1    fast         23.2 lane1_data[70]            5.8 lane1_data[104]      PASS
+   2    fast         22.5 lane2_data[1]             6.9 lane2_data[33]       PASS
+   3    fast         21.6 lane3_data[125]           6.8 lane3_data[97]       PASS
+
+   raw margin at the pins against the rising edge at lane<n>_clk, without derates or uncertainty
+   lane corner setup_ps worst_setup_port    hold_ps worst_hold_port      data-clock_skew     clock_latency
+   0    slow      608.0 lane0_data[5]         618.1 lane0_data[100]       -21.9..32.0       395.0..419.3
+   1    slow      613.0 lane1_data[67]        618.0 lane1_data[103]       -22.0..27.0       397.7..420.9
+   2    slow      611.3 lane2_data[74]        619.2 lane2_data[33]        -20.8..28.7       394.8..418.4
+   3    slow      613.9 lane3_data[125]       616.3 lane3_data[32]        -23.7..26.1       398.1..421.7
+   0    fast      629.5 lane0_data[5]         618.2 lane0_data[100]       -21.8..10.5       247.5..263.5
+   1    fast      631.9 lane1_data[67]        618.6 lane1_data[104]       -21.4..8.1        247.4..262.7
+   2    fast      630.7 lane2_data[74]        619.4 lane2_data[33]        -20.6..9.3        245.5..261.1
+   3    fast      631.3 lane3_data[125]       619.0 lane3_data[32]        -21.0..8.7        247.2..262.6
+
+Every lane meets the window at both corners, the smallest margin being lane
+2's setup at SS, 1.4 ps. Route-11b, before the slew bound of the tree builder
+changed, read 1.1 ps (lane 3 setup at SS) after its lane 1 inverters were set
+to SLVT; route-11a, without the centring, missed lane 0's setup at SS by
+0.6 ps.
+
 Route-10f
 ---------
 
