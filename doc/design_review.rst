@@ -6,12 +6,14 @@ change that removed it and the run that shows it stays removed. Bench runs are
 named by their test argument (``+test=<name>``), and model tests by their
 function in ``tests/test_model.py``. Physical findings are checked by the flow
 step named. Rows DR-1 to DR-12 come from the first review, C1 to C5 from the
-second, and C6 to C12 from the closing of the routed design.
+second, C6 to C12 from the closing of the routed design, and C13 and C14
+from the idle ratio at SS.
 
 The result column gives the outcome of the bench runs of the release
 (``CLIENTS`` = 8, seed 1, in sign-off's bench check), of the model tests and
-of the flow checks on route-10f, the layout of release 1.0. Every bench run
-and every model test passes, and the layout is signed off.
+of the flow checks on route-11c, the layout of release 1.1, where a row names
+no other run. Every bench run and every model test passes. The idle ratio at
+SS (C13) is open, so release 1.1 is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -115,8 +117,9 @@ and every model test passes, and the layout is signed off.
        applies to ``lane*_tx``, not to the forwarded clocks.
      - ``make pin-timing`` at SS and FF, one corner a session, and
        sign-off's output setup and hold
-     - pass: every lane at SS and FF, SS setup +0.4 ps and hold +2.5 ps or
-       more, sign-off output setup +0.05 ps (route-10f, runs/pin-timing.rst)
+     - pass: every lane at SS and FF, SS setup +1.4 ps and hold +1.8 ps or
+       more (route-11c, runs/pin-timing.rst); sign-off output setup +0.05 ps
+       on route-10f
    * - DR-10
      - Core clock insertion delay was 472 to 496 ps with RVT cells and a
        root buffer.
@@ -124,7 +127,8 @@ and every model test passes, and the layout is signed off.
      - LVT and SLVT clock cells, and the scan mux drives the branch gates
        directly. The stage budget is about 310 ps against 380 ps.
      - ``make clock-tree`` at SS on the routed layout
-     - pass: core tree 313.2 to 355.3 ps, 42.1 ps of skew (route-10f)
+     - pass: core tree 299.7 to 352.4 ps, 52.7 ps of skew (route-11c);
+       381.9 ps with the tree builder's earlier slew bound (route-11b)
    * - DR-11
      - The east part could not hold its units at 62% utilization
        (7,500 to 8,100 of 9,840 um2).
@@ -132,7 +136,7 @@ and every model test passes, and the layout is signed off.
      - The macro field moves west of centre, the east part is about 90 um
        wide, and the part widths come from trial synthesis.
      - trial synthesis, ``make utilization``
-     - pass: 62.82% after placement (route-10f)
+     - pass: 63.09% after placement (route-11c)
    * - DR-12
      - The idle power ratio could not close while the 65-bit placement
        stages toggled on every position.
@@ -143,8 +147,9 @@ and every model test passes, and the layout is signed off.
        queue selects hold while a queue is empty.
      - ``make idle-power``, gate-level activity of ``+test=idle_standard`` and
        ``+test=workload`` on the routed netlist
-     - pass with the gates of C9: 17.2% (route-10f,
-       runs/idle-power.rst); 22.5% before them (route-9j)
+     - open at SS: 18.5% (route-11c, with C9 and C13), 20.8% on route-10f;
+       at TT 15.6% (route-11c), 17.2% (route-10f), 22.5% before the gates
+       of C9 (route-9j); runs/idle-power.rst
    * - C1
      - A walk that interleaved instances scrambled a client spanning two
        instances.
@@ -230,9 +235,10 @@ and every model test passes, and the layout is signed off.
      - A payload gate in each lane FIFO and gates for the core configuration
        registers and region shadow, each with a same-cycle enable.
      - ``make idle-power`` with ``+test=idle_standard``
-     - pass: 17.2% (route-10f) with row gates on the lane FIFO type
+     - pass at TT: 17.2% (route-10f) with row gates on the lane FIFO type
        codes and gates on the writer's region state and the placement's
-       client state; 22.5% (route-9j) and 36.2% (route-8w) before them
+       client state; 22.5% (route-9j) and 36.2% (route-8w) before them; at
+       SS see C13
    * - C10
      - After the FIFO payload gates, the lane launch registers were clocked
        about 80 ps ahead of the mean ``scan_clk`` arrival in shift mode, and
