@@ -122,9 +122,10 @@ and valid of a lane change on the falling edge of the forwarded clock, and the
 block is built to hold them at least 600 ps before and after each rising edge
 at both SS and FF, with the derates and uncertainty of the constraints. The
 worst pins of each lane, read by ``make pin-timing`` on the final layout, are
-in the README's table and in the pin-timing record. At SS the window is met
-by 0.4 ps or more (route-10f), which is less than the 6 ps by which it has
-moved from one layout to the next, so each new layout is checked again. The
+in the README's table and in the pin-timing record. The window moves by a few
+picoseconds from one layout to the next, so the flow centres each lane's
+forwarded clock after extraction (see the clocking document, Launch cells),
+and at SS the window is then met by 1.4 ps or more (route-11c). The
 chip's routing of each lane must keep data, valid and clock matched to within
 the margin that the PHY allows beyond the 600 ps.
 
@@ -353,10 +354,9 @@ inputs and unloaded outputs) are counted but need no parasitics. Design name
 and ports are compared with the netlist, units and delimiters with the flow's
 extraction. The sum of every ``*D_NET`` total must be within 0.001% of the
 same sum in the flow's extraction, which allows for a SPEF rewritten with six
-digits. On route-10f the check found 142,239 signal nets, all with
-parasitics, and 83 nets of one pin: 22 unused input ports, which have
-parasitics, and 61 unloaded cell outputs, which have none. The total was
-246.235 pF in both files.
+digits. On route-11c the check found 145,326 signal nets, all with
+parasitics, and 111 nets of one pin, 22 of them with parasitics. The total
+was 261.996 pF in both files.
 
 Both sides of the timing check use the same drivers and loads, with clock
 uncertainty taken out and the clocks propagated, and the model is read with
@@ -381,9 +381,9 @@ no derates of its own. The figures are taken for rising and falling data.
 A figure passes within 2 ps. The model's tables are interpolated over slew
 and load, and the top drives the model's pins through their lumped
 capacitance rather than the routed net, which is why the flow keeps every
-input buffer at its pin. On the final layout of route-10f the largest
-difference was 1.07 ps (``ahb_*`` outputs at SS), and at the lane pins
-0.62 ps. The table below is from route-8w. A model written with a driver on
+input buffer at its pin. On the final layout of route-11c the largest
+difference was 1.12 ps (``ahb_*`` outputs at SS), and at the lane pins
+0.61 ps. The table below is from route-8w. A model written with a driver on
 the clock ports is off by about 25 ps and fails.
 
 .. list-table::
@@ -404,7 +404,7 @@ the clock ports is off by about 25 ps and fails.
 
 Against the flow's extraction the SPEF check compares the total
 capacitance alone, so a change of less than 2.5 fF in one net's total is
-not found on route-10f, and the resistors and capacitors inside each net
+not found, and the resistors and capacitors inside each net
 are not compared. The flat figures come
 from the router's timer, which also wrote the models, so an error common to
 both is not found. OpenROAD's own timing of the flat design from the DEF
@@ -422,6 +422,6 @@ Known limits
 * Timing into and out of ``fakeregfile_128x64`` rests on its typical-only
   model with a derate, so figures on those paths and the static drop are
   estimates.
-* The lane window at SS is met by 0.4 ps on lane 1 (see Lane window).
-* The idle power ratio, 17.2% of full load, was measured at the typical
-  corner only.
+* The lane window at SS is met by 1.4 ps on lane 2 (see Lane window).
+* The idle power ratio is 18.5% of full load at SS, above the 18% limit,
+  and 15.6% at TT and 15.7% at FF (route-11c).
