@@ -383,7 +383,7 @@ and load, and the top drives the model's pins through their lumped
 capacitance rather than the routed net, which is why the flow keeps every
 input buffer at its pin. On the final layout of route-11c the largest
 difference was 1.12 ps (``ahb_*`` outputs at SS), and at the lane pins
-0.61 ps. The table below is from route-8w. A model written with a driver on
+0.62 ps. The table below is from route-8w. A model written with a driver on
 the clock ports is off by about 25 ps and fails.
 
 .. list-table::
