@@ -94,7 +94,7 @@ proc worst_slack {} {
   return $worst
 }
 
-# held cells: clock tree drivers, cells kept from repair, and registers
+# held cells: clock tree drivers, cells kept from repair, test input trees and registers
 set held {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
@@ -105,6 +105,23 @@ foreach net [$block getNets] {
     }
   }
 }
+# The buffer trees of scan_en and test_mode stand still under the functional case analysis, so
+# this timer reads no slew on them, while sign-off checks it: an RVT inverter there drove 334 ps
+# of slew at SS in route-11c. They keep their class.
+foreach name {scan_en test_mode} {
+  set nets [list [[$block findBTerm $name] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && ![dict exists $held $inst]} {
+        dict set held $inst 1
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+}
+
 set registers {}
 foreach cell [all_registers -cells] {
   dict set registers [$block findInst [get_full_name $cell]] 1
