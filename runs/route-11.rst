@@ -126,6 +126,13 @@ which stopped the stage until it held such paths where they stand (commit
      - 88
      - 18.5%
 
+Route-11d is route-11c with the recovery stage of commit 831dd72, which
+keeps the cells of the ``scan_en`` and ``test_mode`` trees in their class
+after the whole sign-off of route-11c failed the slew of eleven pins on the
+``scan_en`` tree (runs/signoff-route-11c.rst). Only the recovery and final
+stages were rebuilt; 21 cells differ in class from route-11c, and the flow's
+figures are those of route-11c.
+
 Every layout routed with no marker and no negative slack in
 ``make route-check``. Route-11c also passes ``make pin-timing`` at both
 corners, ``make clock-tree``, ``make slvt-share`` (5.49%) and ``make

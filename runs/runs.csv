@@ -51,3 +51,4 @@ release-1.0,50570c7,final,8,120049,139979,37.9,0.0,2.7,18,0,30484,runs/release-1
 route-11a,f799026,final,8,119484,140243,15.0,0.0,not read,27,0,not read,runs/route-11.rst
 route-11b,3ace599*,final,8,119299,141136,15.0,0.0,not read,60,0,not read,runs/route-11.rst
 route-11c,20584d1,final,8,119299,143074,11.3,0.0,9.6,88,0,30875,runs/route-11.rst
+route-11d,831dd72,final,8,119299,143074,11.3,0.0,9.6,88,0,30875,runs/route-11.rst
