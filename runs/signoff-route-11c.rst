@@ -61,3 +61,28 @@ mutants. The sign-off timer's figures on route-11c:
 
 Static drop was 1.77% on VDD and 1.12% on VSS (estimates, with the macros at
 4 mW each).
+
+Route-11d
+---------
+
+Route-11d is route-11c with the recovery stage of commit 831dd72, rebuilt
+from the recovery stage by ``make final gds views`` at eight threads; the
+views were renewed in commit af5b3c0. Its netlist differs from route-11c's in
+the threshold class of 21 cells only. ``signoff run signoff/fetx.toml
+--record`` ran on it at that commit, alone on the machine, at ``-j 12``, in
+62.6 minutes with 17.2 GB resident in its largest process:
+
+::
+
+   PASS  electrical   13 of 13 items passed, 923 s
+   PASS  slack        39 of 39 items passed, 934 s
+   PASS  ir           2 of 2 items passed, 1716 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fetx: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The worst slew at SS is now 306.8 ps (``rebuffer11368/A``, limit 320 ps).
+The slack figures equal those of route-11c in the table above, and the
+static drop is again 1.77% on VDD and 1.12% on VSS. runs/signoff.csv comes
+from this run. The mutants check passed with survivors 1, 8, 18, 94, 96 and
+109, each a stuck value that the bench, held as it stood at release 1.0,
+does not observe.
