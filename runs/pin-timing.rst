@@ -42,8 +42,10 @@ of this layout (worst slack over setup and hold at both corners 1.6, 2.4,
    2    fast      630.7 lane2_data[74]        619.4 lane2_data[33]        -20.6..9.3        245.5..261.1
    3    fast      631.3 lane3_data[125]       619.0 lane3_data[32]        -21.0..8.7        247.2..262.6
 
-Every lane meets the window at both corners, the smallest margin being lane
-2's setup at SS, 1.4 ps. Route-11b, before the slew bound of the tree builder
+Route-11d, the same layout with 21 cells of the ``scan_en`` tree in their
+earlier class, reads the same figures at both corners. Every lane meets the
+window at both corners, the smallest margin being lane 2's setup at SS,
+1.4 ps. Route-11b, before the slew bound of the tree builder
 changed, read 1.1 ps (lane 3 setup at SS) after its lane 1 inverters were set
 to SLVT; route-11a, without the centring, missed lane 0's setup at SS by
 0.6 ps.
