@@ -355,6 +355,11 @@ on ``phy_tx_clk`` and 0.10 mW on ``fab_clk``. The per-cell listings
 (``SS/idle-cells.txt`` and the others under ``build/fetx/power/final``) give
 each cell's total and leakage power with its unit, kind, clock and class.
 
+Route-11d differs from route-11c in the class of 21 cells of the ``scan_en``
+tree, and its netlist has the same instances and nets. ``make idle-power`` on
+it, with the activity files of route-11c's bench runs on its own layout and
+parasitics, reads the same figures at every corner to the shown digits.
+
 The SS ratio stays above the limit. What acted on it, and what remains, is in
 runs/route-11.rst; the item stands in signoff/pending.
 
