@@ -52,3 +52,8 @@ route-11a,f799026,final,8,119484,140243,15.0,0.0,not read,27,0,not read,runs/rou
 route-11b,3ace599*,final,8,119299,141136,15.0,0.0,not read,60,0,not read,runs/route-11.rst
 route-11c,20584d1,final,8,119299,143074,11.3,0.0,9.6,88,0,30875,runs/route-11.rst
 route-11d,831dd72,final,8,119299,143074,11.3,0.0,9.6,88,0,30875,runs/route-11.rst
+groute-11a,1c910ec,groute,8,120049,not read,36.0,0.0,not read,18,not run,30467,runs/groute-overflow.rst
+groute-11b,1c910ec*,groute,8,120049,not read,27.2,0.0,not read,54,not run,30685,runs/groute-overflow.rst
+groute-11c,1c910ec*,place,8,120049,not read,not run,not run,not run,not run,not run,not run,runs/groute-overflow.rst
+groute-11d,1c910ec*,groute,8,120049,not read,33.3,0.0,not read,265,not run,30456,runs/groute-overflow.rst
+groute-11e,1c910ec*,groute,8,120049,not read,36.9,0.0,not read,45,not run,30492,runs/groute-overflow.rst
