@@ -162,8 +162,9 @@ After the resets, software programs the block in this order.
 3. Write ``REGION[c]`` for every client. Base and size are in units of
    16 blocks, base + size must not exceed 128, and regions must not overlap
    (the block does not check this). A client served under ``mac_pause``
-   needs at least 8 units, and more at 200G and above (see the sizing
-   document). A client with a region below 112 blocks, or with size 0,
+   needs at least 8 units for up to 16 slots, 9 for up to 32, 10 for up to
+   48 and 11 for more (sizing document, Region charge and the smallest
+   region). A client with a region below 112 blocks, or with size 0,
    keeps ``mac_pause`` high.
 4. Write the calendar. For the first bring-up the calendar in use (A after
    reset) can be written directly, because a write to it applies from the
@@ -171,7 +172,9 @@ After the resets, software programs the block in this order.
    (client). An entry for a client number of 8 or above acts as unassigned.
 5. Write ``LANE_ENABLE`` for the lanes the PHY uses. Each enabled lane sends
    fill blocks until its FIFO holds 24 blocks. ``LANE_STATUS`` bits 3:0 show
-   which lane FIFOs are not yet running. A lane enabled later joins the
+   which lane FIFOs have not yet ended their clear handshake. A bit clears
+   about 20 ns after the enable, before the lane reads its first entry, so a
+   cleared bit does not mean that the lane sends client data yet. A lane enabled later joins the
    running lanes without disturbing them, and client blocks in its slots are
    dropped until its FIFO runs.
 6. Start the MAC. ``mac_pause`` falls for every client whose region has room.

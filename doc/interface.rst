@@ -155,8 +155,8 @@ MAC segment bus
 A segment transfers at a rising edge of ``core_clk`` with ``mac_valid`` and
 ``mac_ready`` high. The bus encoding and the MAC's rules are in the
 specification (MAC segment bus). ``mac_ready`` is low for at most one cycle
-after a segment that yields more than eight blocks, and never for lack of
-region space. A segment is discarded, and counted in ``DROPS``, when its charge
+for each segment that yields more than eight blocks, not always the next
+cycle, and never for lack of region space. A segment is discarded, and counted in ``DROPS``, when its charge
 exceeds the client's free space, and from then on up to the next frame start
 of the client. A segment for a client number at or above ``CLIENTS`` (8) is
 discarded and counted in ``DROP_OTHER``.
@@ -168,12 +168,45 @@ The slave decodes ``ahb_haddr[15:0]``. Only word transfers (``ahb_hsize`` = 2)
 to word-aligned addresses are served. Every access to a register that is not
 listed, of another size, or unaligned gets an ERROR response, as does a write
 to a read-only register. An ERROR response takes two cycles as AHB-Lite
-requires. IDLE and BUSY transfers get a zero-wait OKAY. Each beat of a burst is
+requires. For an unlisted address, another size, misalignment, a write to a
+read-only register or a core register access during the core reset, the two
+cycles follow the address phase with no wait state before them. A refused
+``REGION`` or flush write ends with ERROR after the handshake. IDLE and BUSY transfers get a zero-wait OKAY. Each beat of a burst is
 a transfer of its own. ``ahb_hprot`` and ``ahb_hburst`` are ignored.
 
 Registers marked *fabric* answer with no wait state. Registers marked *core*
-are held in the core domain and reached by a handshake, with
-``ahb_hreadyout`` low for 6 to 8 ``fab_clk`` cycles. ``ahb_hrdata`` changes
+are held in the core domain and reached by a request and acknowledge
+handshake, each direction through a two-stage synchronizer, while
+``ahb_hreadyout`` is low. The core answers a write one core cycle after it
+takes the request and a read two cycles after, because reads have two stages.
+A ``REGION`` write waits one cycle for the writer, and a flush write three
+cycles for the read path. An access that follows another core register access
+at once also waits until the first handshake has returned to idle, which adds
+one or two wait states after an OKAY and at most one after an ERROR. At the
+rated clocks this gives the wait states below, counting the first cycle of an
+ERROR response. Each synchronizer that resolves its input one edge late
+adds at most one more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core register access
+     - Alone
+     - Right after another
+   * - write, other than ``REGION`` and flush
+     - 5 or 6
+     - 5 to 8
+   * - read
+     - 6
+     - 6 to 8
+   * - ``REGION`` write
+     - 6, or 7 when refused
+     - 6 to 8, or 7 to 9 when refused
+   * - flush (1 written to bit 0 of ``CLIENT_STATE[c]``)
+     - 7, or 8 when refused
+     - 7 to 9, or 8 to 10 when refused
+
+``ahb_hrdata`` changes
 only when a read of a fabric register is taken or a core register access ends,
 and holds its value otherwise.
 
@@ -218,7 +251,9 @@ Register map
      - core
      - RW
      - 1023
-     - bits 9:0: calendar rounds per overhead block, 0 acts as 1
+     - bits 9:0: calendar rounds per overhead block, 0 acts as 1. A write
+       applies from the next round: overhead is due at the first round at
+       which the rounds since the last overhead block reach the new value
    * - 0x014
      - ``AM_PERIOD``
      - core
@@ -254,8 +289,10 @@ Register map
      - core
      - RO
      - 0x0F
-     - bits 3:0: lane FIFO not running; bits 7:4: lane underrun seen since the
-       lane last left reset
+     - bits 3:0: lane FIFO not running, set while the lane is disabled or its
+       FIFO's clear handshake has not ended. It clears about 20 ns after the
+       enable, before the lane reads its first entry at ``LANE_START_FILL``.
+       Bits 7:4: lane underrun seen since the lane last left reset
    * - 0x100 + 4\ *s*
      - ``CAL_A[s]``, *s* = 0..79
      - core
@@ -282,7 +319,9 @@ Register map
      - core
      - RW
      - 0x10000
-     - read: bits 11:0 region fill, bit 16 empty, bit 17 damaged frame.
+     - read: bits 11:0 region fill, bit 16 empty, bit 17 damaged frame, set
+       when a segment of the client is discarded and cleared when a frame
+       start of the client is accepted.
        Write 1 to bit 0: flush. A write with bit 0 at 0 gets OKAY and has no
        effect
    * - 0x808 + 32\ *c*

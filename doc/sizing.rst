@@ -122,31 +122,65 @@ this gives the 112-block ``PAUSE_THRESHOLD``.
 
 A region is useful only if ``mac_pause`` can fall while blocks are still
 buffered, and the client must not drain its region while the MAC restarts.
-The restart takes about 10 core cycles from the fall of ``mac_pause`` to the
-first block written (pause register, ingress and skid buffer, encoder, writer),
-assuming the MAC resumes at the first edge. The smallest region is the
-threshold plus the blocks drained in that time, with at least one region unit
-above the threshold, rounded up to a whole unit.
+The pause falls because a refill fetches blocks and frees their space. Counted
+from the cycle *s* in which that refill is selected, with nothing of the client
+in flight and a MAC that sends at the first edge after the pause falls, the
+restart runs through these stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Edge or cycle
+   * - fetch count reaches the writer, free space rises
+     - end of *s* + 1
+   * - pause register falls
+     - end of *s* + 2
+   * - the MAC's first segment transfers
+     - end of *s* + 3
+   * - skid buffer head, charge, encoder takes the segment
+     - end of *s* + 4
+   * - encoder word out (five stages)
+     - end of *s* + 8
+   * - writer first stage, then bank write
+     - end of *s* + 10
+   * - refill or reservation of a new block, and its decision
+     - cycle *s* + 11
+
+The decisions of cycles *s* to *s* + 10 therefore take blocks that were in the
+region or its queue when the pause was still high, which is more than the
+region size less 112. In 11 cycles the walk passes at most 55 positions, and a
+client can own five of them in a cycle, consecutive slots included. The
+largest drain is therefore the client's slot count, up to 55 blocks, for any
+placement of its slots. The smallest region is the threshold plus that drain,
+rounded up to a whole unit.
 
 .. list-table::
    :header-rows: 1
 
    * - Client slots
-     - Drained in 10 cycles
+     - Largest drain in 11 cycles
      - Smallest region
-   * - 1 to 27
-     - up to 16 blocks
+   * - 1 to 16
+     - 16 blocks
      - 128 blocks (8 units)
-   * - 40 (200G)
-     - 23 blocks
+   * - 17 to 32
+     - 32 blocks
      - 144 blocks (9 units)
-   * - 80 (400G)
-     - 46 blocks
+   * - 33 to 48 (200G at 40)
+     - 48 blocks
      - 160 blocks (10 units)
+   * - 49 to 80 (400G at 80)
+     - 55 blocks
+     - 176 blocks (11 units)
+
+Slots spread over the calendar drain less than consecutive ones, so the table
+holds for any placement and has margin for a spread one.
 
 Sixteen regions of 128 blocks fill the 2048-block buffer, so at most 16
-clients can run under ``mac_pause`` at the same time, which covers
-``CLIENTS`` = 8 with room to spare.
+clients can run under ``mac_pause`` at the same time. Eight clients of up to
+11 units take at most 88 of the 128 units, so ``CLIENTS`` = 8 fits at any
+slot count.
 
 The free space of a region below 112 blocks never reaches the threshold, so the
 region keeps ``mac_pause`` high at all times and a MAC that obeys the pause

@@ -245,9 +245,10 @@ for a client with no region (size 0) and during the core reset.
 
 A region below 112 blocks never has that much free space, so it keeps
 ``mac_pause`` high at all times and a MAC that obeys the pause rule sends
-nothing to it. The smallest region for such a MAC is 128 blocks (8 units), and
-at most 16 of them fit in the buffer. The derivation is in the sizing
-document.
+nothing to it. The smallest region for such a MAC grows with the client's
+slot count, from 128 blocks (8 units) at up to 16 slots to 176 blocks
+(11 units) above 48 slots, and at most 16 regions of 128 blocks fit in the
+buffer. The table and its derivation are in the sizing document.
 
 Encoder
 -------
@@ -411,7 +412,7 @@ Client blocks placed in that lane's slots are lost and not counted in
 The walk waits while at least one lane is enabled and no enabled lane is
 running, as after a reset. When the first enabled lane runs, the walk restarts
 from instance 0 with a new overhead multiframe and the calendar named by
-``CAL_SELECT``. A lane that is enabled while others run joins them without
+``CAL_SELECT``, and its first round carries block 0 of overhead frame 0. A lane that is enabled while others run joins them without
 stopping the walk, so the other instances are not disturbed. With every lane
 disabled the walk runs and drops every write.
 
