@@ -64,7 +64,7 @@ $(HASH_DIR)/route.sha: $(BUILD)/groute/fetx.odb $(FLOW_COMMON) flow/route.tcl $(
 $(HASH_DIR)/scan_eco.sha: $(BUILD)/route/fetx.odb $(FLOW_COMMON) flow/scan_eco.tcl $(wildcard $(FLOW_HOOKS)/route_*.tcl $(FLOW_HOOKS)/repair_*.tcl)
 $(HASH_DIR)/eco.sha: $(BUILD)/scan_eco/fetx.odb $(FLOW_COMMON) flow/eco.tcl $(wildcard $(FLOW_HOOKS)/route_*.tcl $(FLOW_HOOKS)/repair_*.tcl)
 $(HASH_DIR)/recover.sha: $(BUILD)/eco/fetx.odb $(FLOW_COMMON) flow/recover.tcl
-$(HASH_DIR)/final.sha: $(BUILD)/recover/fetx.odb $(FLOW_COMMON) flow/final.tcl flow/lane_centre.tcl
+$(HASH_DIR)/final.sha: $(BUILD)/recover/fetx.odb $(FLOW_COMMON) flow/final.tcl flow/lane_centre.tcl flow/shift_slack.tcl
 
 $(SYNTH_DIR)/fetx.v: $(HASH_DIR)/synth.sha
 	@mkdir -p $(@D)
@@ -115,7 +115,8 @@ $(BUILD)/recover/fetx.odb: $(HASH_DIR)/recover.sha
 	@mkdir -p $(@D)
 	$(PNR) -log $(@D)/recover.log flow/recover.tcl
 
-# the forwarded clocks are centred on their lanes' data after extraction, one corner and inverter class a session
+# the forwarded clocks are centred on their lanes' data after extraction, one corner and inverter class a
+# session, and the result is then timed in shift mode
 $(BUILD)/final/fetx.odb: $(HASH_DIR)/final.sha
 	@mkdir -p $(@D)
 	$(PNR) -log $(@D)/final.log flow/final.tcl
@@ -128,6 +129,7 @@ $(BUILD)/final/fetx.odb: $(HASH_DIR)/final.sha
 	done; \
 	for pid in $$pids; do wait $$pid || exit 1; done
 	CENTRE_STEP=apply $(PNR) -log $(@D)/centre.log flow/lane_centre.tcl
+	$(PNR) -log $(@D)/shift_slack.log flow/shift_slack.tcl
 
 # the layout merged with the cells' own layouts by KLayout; the macros have no layout of their own
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -168,7 +170,7 @@ early: $(BUILD)/place/fetx.odb
 
 # router markers and negative slack of the routed design, unless signoff/pending lists them
 route-check: $(BUILD)/final/fetx.odb
-	scripts/check_route.sh $(BUILD)/eco/drc.rpt $(BUILD)/final/timing.txt signoff/pending
+	scripts/check_route.sh $(BUILD)/eco/drc.rpt signoff/pending $(BUILD)/final/timing.txt $(BUILD)/final/timing_shift.txt
 
 # the placement stage's checks of chain ends and lane pins, on chains forced to end on a synchronizer's
 # flop or source and on lane pins with cells added
@@ -181,9 +183,15 @@ lane-launch-selftest: $(BUILD)/place/fetx.odb
 route-check-selftest:
 	@mkdir -p $(BUILD)/selftest
 	@: > $(BUILD)/selftest/pending
-	@if scripts/check_route.sh tests/cases/route_markers.rpt tests/cases/route_slack_negative.txt $(BUILD)/selftest/pending; then \
-	  echo "FAIL route check selftest: a marker and negative slack passed"; exit 1; \
-	else echo "PASS route check selftest: a marker and negative slack fail"; fi
+	@if scripts/check_route.sh tests/cases/route_markers.rpt $(BUILD)/selftest/pending tests/cases/route_slack_negative.txt; then \
+	  echo "FAIL route check selftest: a marker and negative setup slack passed"; exit 1; \
+	else echo "PASS route check selftest: a marker and negative setup slack fail"; fi
+	@if scripts/check_route.sh tests/cases/route_clean.rpt $(BUILD)/selftest/pending tests/cases/route_hold_negative.txt; then \
+	  echo "FAIL route check selftest: negative hold slack in shift mode passed"; exit 1; \
+	else echo "PASS route check selftest: negative hold slack in shift mode fails"; fi
+	@if scripts/check_route.sh tests/cases/route_clean.rpt $(BUILD)/selftest/pending tests/cases/route_setup_only.txt; then \
+	  echo "FAIL route check selftest: a slack report without hold passed"; exit 1; \
+	else echo "PASS route check selftest: a slack report without hold fails"; fi
 
 # the whole sign-off of the routed design, then the project's own target scripts; every one
 # runs, and the target fails if any did

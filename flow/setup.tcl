@@ -129,25 +129,37 @@ proc launch_structure {port} {
   return [expr {$registers > 0}]
 }
 
+# worst and total negative slack by clock, for each loaded corner and both checks
+proc write_slack_table {file mode} {
+  set report [open $file w]
+  puts $report [format "%-6s %-6s %-6s %-12s %10s %12s %9s" mode corner check clock wns_ps tns_ps failing]
+  foreach corner [sta::corners] {
+    set corner_name [$corner name]
+    foreach {check delay} {setup max hold min} {
+      foreach clock [all_clocks] {
+        set groups [find_timing_paths -path_delay $delay -corner $corner_name -to $clock]
+        if {![llength $groups]} {
+          continue
+        }
+        set worst [tcl::mathfunc::min {*}[lmap path $groups { get_property $path slack }]]
+        set failing [find_timing_paths -path_delay $delay -corner $corner_name -to $clock \
+          -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+        set total 0.0
+        foreach path $failing {
+          set total [expr {$total + [get_property $path slack]}]
+        }
+        puts $report [format "%-6s %-6s %-6s %-12s %10.1f %12.1f %9d" $mode $corner_name $check [get_name $clock] \
+          $worst $total [llength $failing]]
+      }
+    }
+  }
+  close $report
+}
+
 # slack by clock, paths, cells by threshold voltage and area of a stage
 proc write_reports {stage} {
   global build_dir
-  set report [open $build_dir/$stage/timing.txt w]
-  puts $report [format "%-12s %10s %12s %9s" clock wns_ps tns_ps failing]
-  foreach clock [all_clocks] {
-    set groups [find_timing_paths -path_delay max -to $clock]
-    if {![llength $groups]} {
-      continue
-    }
-    set worst [tcl::mathfunc::min {*}[lmap path $groups { get_property $path slack }]]
-    set failing [find_timing_paths -path_delay max -to $clock -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
-    set total 0.0
-    foreach path $failing {
-      set total [expr {$total + [get_property $path slack]}]
-    }
-    puts $report [format "%-12s %10.1f %12.1f %9d" [get_name $clock] $worst $total [llength $failing]]
-  }
-  close $report
+  write_slack_table $build_dir/$stage/timing.txt func
   report_checks -path_delay max -group_path_count 5 > $build_dir/$stage/paths.txt
   report_checks -path_delay min -group_path_count 5 > $build_dir/$stage/hold_paths.txt
   foreach corner [sta::corners] {
