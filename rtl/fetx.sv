@@ -377,11 +377,13 @@ module fetx
   logic [INSTANCES-1:0] lane_clk_bus;
 
   fetx_am_gap u_am_gap (
-    .clk       (phy_root_clk),
-    .reset     (phy_reset),
-    .am_period (am_period),
-    .am_length (am_length),
-    .gap       (am_gap)
+    .core_clk    (core_root_clk),
+    .core_reset  (core_reset),
+    .core_period (am_period),
+    .core_length (am_length),
+    .clk         (phy_root_clk),
+    .reset       (phy_reset),
+    .gap         (am_gap)
   );
 
   for (genvar n = 0; n < INSTANCES; n++) begin : g_lane

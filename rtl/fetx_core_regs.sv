@@ -97,8 +97,8 @@ module fetx_core_regs
       cal_select <= 1'b0;
       lane_enable <= '0;
       oh_period <= 10'd1023;
-      am_period <= 18'd163840;
-      am_length <= 8'd10;
+      am_period <= AM_PERIOD_RESET;
+      am_length <= AM_LENGTH_RESET;
       group_id <= 16'd0;
       delete_threshold <= 12'd1024;
     end else if (write_valid && is_general) begin

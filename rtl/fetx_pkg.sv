@@ -32,6 +32,8 @@ package fetx_pkg;
   localparam int LANE_FIFO_PTR_BITS = 7;
   localparam int LANE_START_FILL = 24;
   localparam int LANE_BITS = 132;
+  localparam logic [17:0] AM_PERIOD_RESET = 18'd163840;
+  localparam logic [7:0] AM_LENGTH_RESET = 8'd10;
 
   // bus
   localparam int PAUSE_REACTION = 4;

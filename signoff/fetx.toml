@@ -32,8 +32,14 @@ reason = "the slave decodes a transfer from htrans[1] alone (IDLE and BUSY both 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane[*].u_fifo.rd_acknowledge", "g_lane[*].u_fifo.rd_gray", "g_lane[*].u_fifo.rd_needs", "g_lane[*].u_fifo.wr_gray", "g_lane[*].u_fifo.wr_request", "g_lane[*].u_launch.underrun_seen", "u_regs.u_core_regs.lane_enable", "u_regs.u_handshake.acknowledge", "u_regs.u_handshake.request"]
-reason = "two-flop synchronizers of fetx_sync: the lane FIFOs' Gray-coded pointers and their reset requests and acknowledges, the lane underrun flags and enables, and the register handshake's request and acknowledge, each a single bit or a Gray count"
+from = ["g_lane[*].u_fifo.rd_acknowledge", "g_lane[*].u_fifo.rd_gray", "g_lane[*].u_fifo.rd_needs", "g_lane[*].u_fifo.wr_gray", "g_lane[*].u_fifo.wr_request", "g_lane[*].u_launch.underrun_seen", "u_am_gap.fetch", "u_am_gap.ready", "u_regs.u_core_regs.lane_enable", "u_regs.u_handshake.acknowledge", "u_regs.u_handshake.request"]
+reason = "two-flop synchronizers of fetx_sync: the lane FIFOs' Gray-coded pointers and their reset requests and acknowledges, the lane underrun flags and enables, the marker settings' fetch request and ready, and the register handshake's request and acknowledge, each a single bit or a Gray count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.u_core_reset.u_second"]
+to = ["u_am_gap.u_ready_sync.capture"]
+reason = "the synchronized core reset as a level into a two-flop synchronizer of fetx_sync on the phy root clock, where it makes the phy side take the reset values of the marker settings"
 
 [[crossing]]
 scheme = "reset"
@@ -71,10 +77,10 @@ to = ["u_regs.u_ahb_slave.ahb_hrdata", "u_regs.u_ahb_slave.state"]
 reason = "the response is held from the rise of the acknowledge until the request falls, and the slave takes it only under the synchronized acknowledge"
 
 [[crossing]]
-scheme = "static"
-from = ["u_regs.u_core_regs.am_length", "u_regs.u_core_regs.am_period"]
-to = ["u_am_gap.gap", "u_am_gap.count"]
-reason = "AM_PERIOD and AM_LENGTH may be written only while every lane is disabled, and the gap counter runs only once a lane is enabled through its synchronizer"
+scheme = "qualified"
+from = ["u_am_gap.held_length", "u_am_gap.held_period"]
+to = ["u_am_gap.am_length", "u_am_gap.am_period"]
+reason = "the held marker settings load one core cycle before ready rises and stay unchanged until the fetch request has fallen and ready has been seen low, and through the whole of a core reset, which outlasts the phy side's view of ready; the phy side takes them only under its synchronized ready"
 
 [[crossing]]
 scheme = "qualified"
