@@ -65,6 +65,7 @@ module fetx_lane_fifo
   logic [LANE_FIFO_BLOCKS-1:0]   payload_load;
   logic [ROWS-1:0]               type_change;
   logic [ROWS-1:0]               type_clk;
+  logic                          wr_mark;
 
   // read side as seen by the write side
   logic                          rd_needs_seen;
@@ -202,6 +203,12 @@ module fetx_lane_fifo
     end
   end
 
+  // Every code is set to payload in the cycle that ends a clear, so that the
+  // first pass after it clears every word. The read side has acknowledged the
+  // clear by then and reads nothing until new entries are written, so no code
+  // or word changes while the launch register may take it.
+  assign wr_mark = wr_request && !wr_request_next;
+
   // A type row is clocked only when a write changes one of its codes. Idle
   // blocks rewrite the code already held, so in idle the rows stay shut.
   always_comb begin
@@ -218,14 +225,14 @@ module fetx_lane_fifo
   for (genvar row = 0; row < ROWS; row++) begin : g_type_row
     fetx_clock_gate u_type_gate (
       .clk       (wr_clk),
-      .enable    (type_change[row] || wr_reset),
+      .enable    (type_change[row] || wr_mark || wr_reset),
       .scan_en   (scan_en),
       .gated_clk (type_clk[row])
     );
 
     for (genvar lane = 0; lane < ROTATE_LANES; lane++) begin : g_code
       always_ff @(posedge type_clk[row]) begin
-        if (wr_reset) begin
+        if (wr_mark) begin
           block_type[row*ROTATE_LANES + lane] <= TYPE_PAYLOAD;
         end else if (slot_write[row*ROTATE_LANES + lane]) begin
           block_type[row*ROTATE_LANES + lane] <= lane_type[lane];
@@ -235,11 +242,10 @@ module fetx_lane_fifo
   end
 
   // A slot that held a payload block is cleared when another type replaces
-  // it, and a reset marks every slot as payload so that the first pass clears
-  // them all. Stale words would otherwise pass through the read multiplexer on
+  // it. Stale words would otherwise pass through the read multiplexer on
   // every lane cycle, although the launch sends constants for idle and error
-  // blocks. The reset stays out of the slot enables, which synthesis turns
-  // into clock gates only while they are free of it.
+  // blocks. Neither the reset nor the mark enters the slot enables, which
+  // synthesis turns into clock gates only while they are free of them.
   always_comb begin
     for (int slot = 0; slot < LANE_FIFO_BLOCKS; slot++) begin
       payload_load[slot] = slot_write[slot]

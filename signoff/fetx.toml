@@ -86,7 +86,7 @@ reason = "the held marker settings load one core cycle before ready rises and st
 scheme = "qualified"
 from = ["g_lane[*].u_fifo.block_type", "g_lane[*].u_fifo.payload"]
 to = ["g_lane[*].u_launch.data_out"]
-reason = "FIFO words, read only at entries that the synchronized Gray write pointer shows written"
+reason = "FIFO words and type codes are written only into entries that the read side has passed, and are set to payload only in the cycle that ends a clear, after the read side has acknowledged it and while it reads nothing; the launch register takes them only at entries that the synchronized Gray write pointer shows written"
 
 [[crossing]]
 scheme = "other"
