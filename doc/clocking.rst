@@ -180,7 +180,8 @@ places these gates, each a ``fetx_clock_gate``:
        ``n``
    * - ``g_lane[n].u_fifo.g_type_row[r].u_type_gate``
      - core root, ungated branch
-     - a write into row ``r`` carries a type code unlike the one stored
+     - a write into row ``r`` carries a type code unlike the one stored, or
+       a clear of the FIFO ends
      - the eight type codes of row ``r`` (blocks 8r to 8r+7) of lane FIFO ``n``
    * - ``u_writer.u_region_gate``
      - core root, ungated branch

@@ -61,7 +61,8 @@ is low for at least the minimum length.
        sides
      - 16 ``core_clk`` cycles
    * - ``phy_rst_n``
-     - marker gap counter, lane FIFO read sides, lane launch
+     - marker gap counter and its copy of the marker settings, lane FIFO read
+       sides, lane launch
      - 16 ``phy_tx_clk`` cycles
    * - ``fab_rst_n``
      - AHB-Lite slave
@@ -74,7 +75,9 @@ reset) reads 0, and then ``core_rst_n`` and ``phy_rst_n``. The first edge at
 which each port accepts a transfer after its reset is given in the interface
 description. A core reset returns calendars, regions and lane enables to their
 reset values, so every lane goes quiet until software programs the block
-again.
+again. The marker settings in use stay as they were until the next phy reset.
+A core reset during the phy reset puts the reset values of the marker
+settings in use, unless they are written again before the release.
 
 In test mode the synchronizer outputs follow the reset ports directly, so
 the tester controls every reset.
@@ -157,8 +160,13 @@ After the resets, software programs the block in this order.
 2. Set ``AM_PERIOD`` and ``AM_LENGTH`` to the PHY's marker spacing if it
    differs from the default of 10 lane cycles in 163,840, and set
    ``GROUP_ID``. ``OH_PERIOD`` and ``DELETE_THRESHOLD`` usually keep their
-   defaults. The marker settings must be written only while every lane is
-   disabled, because they reach the lane side without a synchronizer.
+   defaults. The gap counter takes the marker settings only during the phy
+   reset, so they are written while ``phy_rst_n`` is held low, or
+   ``phy_rst_n`` is pulsed for at least its minimum length after writing them
+   with every lane disabled. When they are written during the reset,
+   ``phy_rst_n`` must rise at least 22 ns after the OKAY of the last marker
+   setting write. The gaps then start every ``AM_PERIOD`` lane cycles counted
+   from that release, as the PHY counts them from its own reset.
 3. Write ``REGION[c]`` for every client. Base and size are in units of
    16 blocks, base + size must not exceed 128, and regions must not overlap
    (the block does not check this). A client served under ``mac_pause``
@@ -175,6 +183,53 @@ After the resets, software programs the block in this order.
    running lanes without disturbing them, and client blocks in its slots are
    dropped until its FIFO runs.
 6. Start the MAC. ``mac_pause`` falls for every client whose region has room.
+
+The 22 ns follow from the fetch that the phy side repeats during its reset.
+Each synchronizer is counted at three cycles of its clock, two stages and a
+sample that misses. In the worst case a fetch loads the held copy in the same
+core cycle as the write, and the new settings wait for the next fetch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - core_clk cycles
+     - phy_tx_clk cycles
+   * - ready rises after the load
+     - 1
+     -
+   * - ready crosses, the old copy is taken at the next edge
+     -
+     - 4
+   * - the request falls and crosses, ready falls
+     - 4
+     -
+   * - ready low crosses, the request rises
+     -
+     - 4
+   * - the request crosses, the new copy loads
+     - 4
+     -
+   * - ready rises after the load
+     - 1
+     -
+   * - ready crosses, the new copy is taken at the next edge
+     -
+     - 4
+   * - the last edge that takes a copy is *e*\ 1 + 1, at least one cycle
+       after the port rises
+     -
+     - -1
+   * - total
+     - 10
+     - 11
+
+At 1.35 GHz and 781.25 MHz this is 21.5 ns. The OKAY comes after the write
+has reached the register, so measuring from it adds margin. A fetch that
+starts when the reset asserts, behind one left over from an earlier reset,
+takes at most 9 ``core_clk`` and 8 ``phy_tx_clk`` cycles (16.9 ns), within the
+minimum length of 16 ``phy_tx_clk`` cycles (20.5 ns). A pulse that asserts
+after the OKAY therefore needs no further wait.
 
 Later calendar changes go through a switch, so that the receiver sees the
 change in the overhead:

@@ -224,13 +224,15 @@ Register map
      - core
      - RW
      - 163840
-     - bits 17:0: lane cycles from one gap start to the next, 0 acts as 1
+     - bits 17:0: lane cycles from one gap start to the next, 0 acts as 1.
+       Used from the next release of the phy reset
    * - 0x018
      - ``AM_LENGTH``
      - core
      - RW
      - 10
-     - bits 7:0: lane cycles of each gap
+     - bits 7:0: lane cycles of each gap. Used from the next release of the
+       phy reset
    * - 0x01C
      - ``GROUP_ID``
      - core
@@ -364,9 +366,16 @@ Requests that meet
        joins them without disturbing them, and client blocks in its slots are
        dropped until its FIFO runs. A disabled lane holds valid low, and its
        forwarded clock stops high within 8 lane cycles
-   * - ``AM_PERIOD`` or ``AM_LENGTH`` write while a lane is enabled
-     - not allowed, because the values reach the gap counter without a
-       synchronizer
+   * - ``AM_PERIOD`` or ``AM_LENGTH`` write and the phy reset
+     - the gaps follow the values that both registers held 22 ns before
+       ``phy_rst_n`` rose, from that release until the next phy reset. A
+       write (or a core reset) less than 22 ns before the release may or may
+       not apply to it. A write at any other time, with lanes enabled or not,
+       applies from the next release. The integration notes (Programming
+       sequence) derive the 22 ns
+   * - core reset alone and the marker gaps
+     - the values in use and the gap phase are kept, although both registers
+       read their reset values
 
 Resets
 ------
@@ -395,7 +404,8 @@ port is sampled high.
 
 A core reset alone stops the walk and resets the lane FIFOs. Because it also
 clears ``LANE_ENABLE``, every lane goes quiet (valid low, forwarded clock
-stopped high). The calendars and regions are back at their reset values as
+stopped high). Until then a lane sends only blocks that the walk placed, and
+fill blocks. The calendars and regions are back at their reset values as
 well, so software programs them again before traffic resumes. A phy reset alone resets the lane side and the FIFOs, and the walk waits until
 an enabled lane runs again, then restarts the overhead multiframe. A fabric
 reset alone leaves the core and lanes running.

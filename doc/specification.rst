@@ -517,15 +517,38 @@ clock. The free count seen by the walk lags the reads, so it errs low.
 Every reset of either side (the core reset, the phy reset or the lane's
 disable) runs one clear handshake led by the write side, which returns both
 pointers to zero. The write side runs again only after the handshake is
-complete.
+complete. Type codes and payload words are left as they are until the read
+side has acknowledged the clear, so until it stops reading a lane sends the
+entries as they were placed. In the cycle that ends the clear every type code
+is set to payload, while the read side holds its port off and has no entry to
+read.
 
 One alignment-marker gap counter on the ungated ``phy_tx_clk`` serves all
 lanes. It counts lane cycles from the release of the phy reset, and the gap is
 the first ``AM_LENGTH`` lane cycles of every ``AM_PERIOD`` (registers, 10 and
-163,840 by default, so 20 blocks in 327,680). ``AM_PERIOD`` 0 acts as 1.
-During a gap every lane holds ``lane<n>_valid`` low, reads nothing and drives
-data 0. Both registers reach the counter without a synchronizer, so they are
-static values and are written only while every lane is disabled.
+163,840 by default, so 20 blocks in 327,680). ``AM_PERIOD`` 0 acts as 1, and an
+``AM_LENGTH`` of ``AM_PERIOD`` or more leaves valid low. During a gap every
+lane holds ``lane<n>_valid`` low, reads nothing and drives data 0. The first
+gap begins at the release, so a lane enabled before the release first raises
+valid at *e*\ 1 + 3 + ``AM_LENGTH``, where *e*\ 1 is the first ``phy_tx_clk``
+edge that samples ``phy_rst_n`` high.
+
+The counter uses a copy of both settings held on the phy side. The copy is
+taken only while the phy reset is asserted and is fixed from the release, so
+the gaps start at *k* x ``AM_PERIOD`` lane cycles from the release whatever is
+written later. A write applies from the next release of the phy reset, and a
+core reset alone changes neither the copy nor the count.
+
+While its reset is asserted the phy side fetches the settings over and over
+through a request and ready handshake, each signal crossing through a
+synchronizer. The core side loads a held copy of both registers when the
+request arrives and raises ready one core cycle later. The held copy stays
+unchanged until the request has fallen and ready has been seen low, and for
+the whole of a core reset, so the phy side never samples it while it changes.
+While the phy side sees the core in reset (through a third synchronizer), it
+takes the reset values, which are what the registers hold then. The copy in
+use is the last one taken before the release. The integration notes
+(Programming sequence) give how long before the release a write must end.
 
 A lane that leaves reset sends fill blocks (two E blocks a cycle, valid high
 outside gaps). From the cycle after its FIFO first holds ``LANE_START_FILL``
@@ -573,8 +596,8 @@ FIFO write side stay on the ungated branch, except for registers behind gates
 of their own on that branch. Each row of eight payload words of a lane FIFO is
 clocked only in cycles that load one of its words, and each row of eight type
 codes only in cycles that change one of its codes. A word loads a payload
-block, or zero when an idle or error block replaces a payload block. A reset
-of the write side sets every type code to payload, so the first pass after it
+block, or zero when an idle or error block replaces a payload block. The end
+of every clear sets every type code to payload, so the first pass after it
 clears every word. The words of idle and error
 blocks are therefore zero, so the read multiplexer stays still while the lanes
 send idle blocks. The writer's region state and
@@ -615,7 +638,8 @@ of the domain.
        registers (``LANE_ENABLE`` included) and counters, lane FIFO write sides
      - 16 core cycles
    * - ``phy_rst_n``
-     - gap counter, lane FIFO read sides, lane launch, lane enable synchronizers
+     - gap counter (and takes its copy of the marker settings), lane FIFO read
+       sides, lane launch, lane enable synchronizers
      - 16 ``phy_tx_clk`` cycles
    * - ``fab_rst_n``
      - AHB-Lite slave and the fabric side of the handshake
