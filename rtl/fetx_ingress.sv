@@ -84,10 +84,13 @@ module fetx_ingress
     err:       mac_err
   };
 
+  // a cycle given to a close holds the head like an encoder stall
+  logic close_slot;
+
   assign mac_ready = ready_reg && !reset;
   assign take = mac_valid && mac_ready;
-  assign pop = head_valid && seg_ready;
-  assign head_free = seg_ready || !head_valid;
+  assign pop = head_valid && seg_ready && !close_slot;
+  assign head_free = !head_valid || (seg_ready && !close_slot);
   assign spare_next = !head_free && (spare_valid || take);
 
   always_ff @(posedge clk) begin
@@ -151,32 +154,96 @@ module fetx_ingress
   assign fits = client_free >= FILL_BITS'(charge);
   assign accept = client_known && client_open && fits && (!client_damaged || head.starts[0]);
 
+  // closes of damaged frames
+  logic [CLIENTS-1:0]     closing;
+  logic [CLIENTS-1:0]     close_room;
+  logic [CLIENTS-1:0]     close_pick;
+  logic [CLIENT_BITS-1:0] close_client;
+  logic [CLIENTS-1:0]     close_done;
+  logic [CLIENTS-1:0]     close_wait;
+  logic [CLIENTS-1:0]     close_next;
+  logic [CLIENT_BITS-1:0] close_next_client;
+  logic                   close_ok;
+  logic                   close_go;
+
+  always_comb begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      close_room[c] = region_free[c*FILL_BITS +: FILL_BITS] != '0;
+    end
+  end
+
+  // the pick is registered to keep it off the head enables, so it is
+  // checked again in its own cycle
+  assign close_slot = close_pick != '0;
+  assign close_ok = (close_pick & closing & close_room) != '0;
+  assign close_go = close_slot && close_ok && seg_ready;
+
+  // an accepted start carries the close itself
+  always_comb begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      close_done[c] = (close_go && close_pick[c]) || (pop && accept && client_hit[c]);
+    end
+  end
+
+  assign close_wait = closing & ~close_done & close_room;
+
+  // lowest client first
+  always_comb begin
+    close_next = '0;
+    close_next_client = '0;
+    for (int c = CLIENTS - 1; c >= 0; c--) begin
+      if (close_wait[c]) begin
+        close_next = CLIENTS'(1) << c;
+        close_next_client = CLIENT_BITS'(c);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      close_pick <= '0;
+    end else begin
+      close_pick <= close_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    close_client <= close_next_client;
+  end
+
   // toward the encoder
-  assign seg_valid = head_valid && accept;
-  assign seg_client = head.client;
+  assign seg_valid = close_slot ? close_ok : head_valid && accept;
+  assign seg_client = close_slot ? close_client : head.client;
   assign seg_data = head.data;
   assign seg_empty = head.empty;
-  assign seg_start = head.starts;
+  assign seg_start = close_slot ? 2'b00 : head.starts;
   assign seg_start_pos = head.start_pos;
-  assign seg_end = head.ends;
+  assign seg_end = close_slot ? 2'b00 : head.ends;
   assign seg_end_pos = head.end_pos;
   assign seg_err = head.err;
-  assign seg_close = client_damaged;
-  assign seg_charge = charge;
+  assign seg_close = close_slot || client_damaged;
+  assign seg_charge = close_slot ? CHARGE_BITS'(1) : charge;
 
   // the writer can add the charge ahead of the late accept decision
-  assign charge_valid = pop && accept;
-  assign charge_client = head.client;
-  assign charge_blocks = charge;
+  assign charge_valid = close_go || (pop && accept);
+  assign charge_client = close_slot ? close_client : head.client;
+  assign charge_blocks = close_slot ? CHARGE_BITS'(1) : charge;
 
   // damaged frames
   always_ff @(posedge clk) begin
     if (reset) begin
       damaged <= '0;
+      closing <= '0;
     end else begin
       for (int c = 0; c < CLIENTS; c++) begin
         if (pop && client_hit[c]) begin
           damaged[c] <= !accept;
+        end
+
+        if (pop && client_hit[c] && !accept && !damaged[c]) begin
+          closing[c] <= 1'b1;
+        end else if (close_done[c]) begin
+          closing[c] <= 1'b0;
         end
       end
     end
@@ -216,13 +283,14 @@ module fetx_ingress
   always_ff @(posedge clk) begin
     if (reset) begin
       drain <= '0;
-    end else if (head_valid || spare_valid) begin
+    end else if (head_valid || spare_valid || close_slot) begin
       drain <= 4'(DRAIN_CYCLES);
     end else if (drain != '0) begin
       drain <= drain - 4'd1;
     end
   end
 
-  assign active = mac_valid || head_valid || spare_valid || drain != '0;
+  assign active = mac_valid || head_valid || spare_valid || drain != '0
+               || close_slot || (closing & close_room) != '0;
 
 endmodule
