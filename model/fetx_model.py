@@ -15,6 +15,7 @@ CONTROL_HEADER = 0b01
 SEGMENT_BYTES = 64
 BLOCK_BYTES = 8
 MAX_CHARGE = 16
+CLOSE_CHARGE = 1
 PAUSE_REACTION = 4
 PAUSE_THRESHOLD = (PAUSE_REACTION + 3) * MAX_CHARGE
 
@@ -139,6 +140,15 @@ class ClientState:
         self.damaged = False
 
 
+def close_frame(state):
+    entries = []
+    if state.in_frame:
+        entries.append((error_block(), False))
+    state.in_frame = False
+    state.partial = []
+    return entries
+
+
 def encode_segment(state, segment, close=False):
     data = segment["data"]
     valid = valid_bytes(segment)
@@ -147,13 +157,10 @@ def encode_segment(state, segment, close=False):
     ends = dict(zip(segment.get("ends", ()), errs))
     entries = []
 
-    # damaged frame closes before the next start
+    # a start taken before the close of its damaged frame carries that close
     first = 0
     if close:
-        if state.in_frame:
-            entries.append((error_block(), False))
-        state.in_frame = False
-        state.partial = []
+        entries.extend(close_frame(state))
         first = starts[0]
 
     for index in range(first, valid):
@@ -195,11 +202,12 @@ def encode_client(segments, free=None):
             continue
         if not fits:
             drops += 1
+            if not state.damaged:
+                entries.extend(close_frame(state))
             state.damaged = True
             continue
-        close = state.damaged
         state.damaged = False
-        entries.extend(encode_segment(state, segment, close))
+        entries.extend(encode_segment(state, segment))
     return entries, drops
 
 

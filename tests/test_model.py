@@ -1,3 +1,4 @@
+import copy
 import json
 import random
 import sys
@@ -19,6 +20,7 @@ FRAME_CASES = [
     "two_starts",
     "errored",
     "damaged",
+    "damaged_open",
     "lost_start",
 ]
 
@@ -177,6 +179,9 @@ def test_charge_covers_every_segment():
     state = model.ClientState()
     for segment, space in zip(segments, free):
         if space == 0:
+            # the start that follows carries the close, the costlier case for its charge
+            if not state.damaged:
+                assert len(model.close_frame(copy.deepcopy(state))) <= model.CLOSE_CHARGE
             state.damaged = True
             continue
         if state.damaged and not segment["starts"]:
