@@ -138,12 +138,14 @@ The rules that matter for integration are these:
 * ``mac_pause[c]`` asserted at edge *e* means no segment for client *c* at edge
   *e* + 4 or later while it stays high. A segment sent in breach of this is not
   stalled. It is discarded if it does not fit, counted in ``DROPS[c]``, and the
-  frame is closed by an E block.
+  frame is closed by an E block as soon as the client's region has room for
+  it, without waiting for more of the client's traffic. The rest of that frame
+  is discarded and counted as well, up to the client's next frame start.
 * ``mac_pause[c]`` stays high for a client whose region is smaller than 112
   blocks, so such a client carries no traffic from a MAC that obeys the rule.
-* ``mac_ready`` is low during the core reset and for at most one cycle after a
-  segment that yields more than eight blocks. It never stays low for lack of
-  region space.
+* ``mac_ready`` is low during the core reset, for at most one cycle after a
+  segment that yields more than eight blocks, and for at most one cycle after
+  each close of a damaged frame. It never stays low for lack of region space.
 * A segment for a client number at or above ``CLIENTS`` is discarded and
   counted in ``DROP_OTHER``.
 

@@ -154,12 +154,20 @@ MAC segment bus
 
 A segment transfers at a rising edge of ``core_clk`` with ``mac_valid`` and
 ``mac_ready`` high. The bus encoding and the MAC's rules are in the
-specification (MAC segment bus). ``mac_ready`` is low for at most one cycle
-after a segment that yields more than eight blocks, and never for lack of
-region space. A segment is discarded, and counted in ``DROPS``, when its charge
-exceeds the client's free space, and from then on up to the next frame start
-of the client. A segment for a client number at or above ``CLIENTS`` (8) is
-discarded and counted in ``DROP_OTHER``.
+specification (MAC segment bus). A segment is discarded, and counted in
+``DROPS``, when its charge exceeds the client's free space, and from then on up
+to the next frame start of the client. The frame that the first discard
+damages is closed by an E block once the client's region has a free block,
+whether or not the MAC sends the client anything more. A segment for a client
+number at or above ``CLIENTS`` (8) is discarded and counted in ``DROP_OTHER``.
+
+Outside the core reset, ``mac_ready`` is low only in the cycle after a cycle in
+which a segment waiting in the ingress cannot move on while the skid buffer
+holds or takes another. The encoder's replay cycle of a segment that yields
+more than eight blocks and the cycle given to the close of a damaged frame
+(specification, Ingress and region charge) are such cycles. Each of them costs
+the bus at most one cycle, and two of them in a row keep ``mac_ready`` low for
+two cycles. ``mac_ready`` is never low for lack of region space.
 
 AHB-Lite slave
 --------------

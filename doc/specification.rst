@@ -131,9 +131,11 @@ errored frame (see `MAC segment bus`_) is never deletable.
 
 A frame that has lost a segment (see `Ingress and region charge`_) is closed by
 one E block in place of its T and I blocks, and its partial block is dropped.
-The E block is sent only if the frame's S0 block was sent. A frame whose start
-segment was lost is not sent at all and shows only in the client's drop
-counter.
+The E block follows the blocks of the segments taken before the loss and is
+written without waiting for a later segment of the client, so the frame is
+closed even when the MAC sends the client nothing more. The E block is sent
+only if the frame's S0 block was sent. A frame whose start segment was lost is
+not sent at all and shows only in the client's drop counter.
 
 Rate adaptation
 ~~~~~~~~~~~~~~~
@@ -234,9 +236,23 @@ written are added to the region fill. The free space of a client is::
 
 A segment whose charge exceeds its client's free space is discarded and counted
 in the client's drop counter, and the client's frame is marked damaged. Later
-segments of that client are discarded up to the next frame start, which is
-closed as described in `Client stream`_. Segments are never stalled for lack of
-region space, so one full client cannot stop the others.
+segments of that client are discarded up to its next frame start, which is
+accepted if it fits. Segments are never stalled for lack of region space, so
+one full client cannot stop the others.
+
+The E block that closes a damaged frame reaches the encoder as a close entry of
+its own, which carries no bytes and is charged as one block. The first discard
+of a damaged frame leaves a close pending for the client. A pending close is
+picked in a cycle in which the client's free space is at least one block, with
+the lowest client number first, and it takes the encoder input in the next
+cycle. No segment leaves the skid buffer in that cycle. With free space at
+hand the close enters the encoder two cycles after the discard, and one cycle
+later when the encoder replays a segment at that time. A close whose client
+has lost its free space by then (after a bounds write) leaves its cycle unused
+and waits again. For a client that is not inside a frame the close yields no
+block, and its charge is released when it reaches the writer. A frame start
+that is accepted while the client's close is still pending carries the close
+itself, and its word begins with the E block ahead of the S0 block.
 
 ``mac_pause[c]`` is a register, high when ``free`` is below
 ``PAUSE_THRESHOLD`` = (``PAUSE_REACTION`` + 3) x 16 = 112 blocks, the charge of
