@@ -154,12 +154,18 @@ MAC segment bus
 
 A segment transfers at a rising edge of ``core_clk`` with ``mac_valid`` and
 ``mac_ready`` high. The bus encoding and the MAC's rules are in the
-specification (MAC segment bus). ``mac_ready`` is low for at most one cycle
-for each segment that yields more than eight blocks, not always the next
-cycle, and never for lack of region space. A segment is discarded, and counted in ``DROPS``, when its charge
-exceeds the client's free space, and from then on up to the next frame start
-of the client. A segment for a client number at or above ``CLIENTS`` (8) is
-discarded and counted in ``DROP_OTHER``.
+specification (MAC segment bus). A segment is discarded, and counted in
+``DROPS``, when its charge exceeds the client's free space, and from then on up
+to the next frame start of the client. The frame that the first discard
+damages is closed by an E block once the client's region has a free block,
+whether or not the MAC sends the client anything more. A segment for a client
+number at or above ``CLIENTS`` (8) is discarded and counted in ``DROP_OTHER``.
+
+Outside the core reset, ``mac_ready`` is low for at most one cycle for each
+segment that yields more than eight blocks and for each close of a damaged
+frame (specification, Ingress and region charge), not always the next cycle.
+Two such cycles in a row keep it low for two cycles. It is never low for lack
+of region space.
 
 AHB-Lite slave
 --------------
