@@ -32,7 +32,7 @@ module fetx_clock_reset
 
   localparam int SETTLE_CYCLES = 3;
 
-  logic                 core_reset_n;
+  logic                 core_reset_stage;
   logic [INSTANCES-1:0] lane_enable_phy;
   logic [SETTLE_CYCLES-1:0] lane_settle [INSTANCES];
   logic [INSTANCES-1:0] lane_gate_enable;
@@ -61,34 +61,37 @@ module fetx_clock_reset
 
   // reset synchronizers
   fetx_reset_sync u_core_reset (
-    .clk       (core_root_clk),
-    .reset_n   (core_rst_n),
-    .test_mode (test_mode),
-    .reset     (core_reset)
+    .clk          (core_root_clk),
+    .reset_n      (core_rst_n),
+    .test_mode    (test_mode),
+    .reset        (core_reset),
+    .second_stage (core_reset_stage)
   );
 
   fetx_reset_sync u_phy_reset (
-    .clk       (phy_root_clk),
-    .reset_n   (phy_rst_n),
-    .test_mode (test_mode),
-    .reset     (phy_reset)
+    .clk          (phy_root_clk),
+    .reset_n      (phy_rst_n),
+    .test_mode    (test_mode),
+    .reset        (phy_reset),
+    .second_stage ()
   );
 
   fetx_reset_sync u_fab_reset (
-    .clk       (fab_root_clk),
-    .reset_n   (fab_rst_n),
-    .test_mode (test_mode),
-    .reset     (fab_reset)
+    .clk          (fab_root_clk),
+    .reset_n      (fab_rst_n),
+    .test_mode    (test_mode),
+    .reset        (fab_reset),
+    .second_stage ()
   );
 
   // core in reset, seen from the fabric
-  assign core_reset_n = !core_reset;
-
-  fetx_reset_sync u_core_reset_in_fab (
-    .clk       (fab_root_clk),
-    .reset_n   (core_reset_n),
-    .test_mode (test_mode),
-    .reset     (core_reset_in_fab)
+  // Both edges of the flag pass a plain synchronizer, so every slave register
+  // takes it at the same fab_clk edge. It leaves the core synchronizer's second
+  // stage rather than the test bypass, a register that sets without core_clk.
+  fetx_sync u_core_reset_in_fab_sync (
+    .clk (fab_root_clk),
+    .d   (core_reset_stage),
+    .q   (core_reset_in_fab)
   );
 
   // core branch gates

@@ -2,7 +2,8 @@ module fetx_reset_sync (
   input  logic clk,
   input  logic reset_n,
   input  logic test_mode,
-  output logic reset
+  output logic reset,
+  output logic second_stage
 );
 
   logic first_released;
@@ -26,6 +27,8 @@ module fetx_reset_sync (
     .RESETN (reset_n),
     .QN     (second_held)
   );
+
+  assign second_stage = second_held;
 
   // test bypass from kit cells, so that case analysis on test_mode cuts the
   // port's path in functional mode

@@ -54,9 +54,10 @@ to = ["u_clock_reset.u_core_reset.u_first", "u_clock_reset.u_core_reset.u_second
 reason = "asynchronous reset port into its reset synchronizer"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_clock_reset.u_core_reset.u_second"]
-reason = "the synchronized core reset sets the core-in-reset flag of the fabric side asynchronously, and a synchronizer releases it"
+to = ["u_clock_reset.u_core_reset_in_fab_sync.capture"]
+reason = "the second stage of the core reset synchronizer (the core-in-reset flag, a single bit) enters the fabric through a two-flop synchronizer of fetx_sync on both its edges, and only the synchronizer's output reaches the AHB slave and the handshake abort"
 
 [[crossing]]
 scheme = "qualified"
