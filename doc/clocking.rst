@@ -430,7 +430,7 @@ Crossings and resets
 --------------------
 
 Registers of different roots meet only through synchronizers
-(``fetx_sync``, ``fetx_reset_sync``) and Gray-coded pointers. Every crossing
+(``fetx_sync``) and Gray-coded pointers. Every crossing
 is bounded by ``set_max_delay -ignore_clock_latency`` of 700 ps, with its hold
 check removed by ``set_false_path -hold``. The bound is the core period less
 40 ps, so a Gray-coded pointer settles within one cycle of the fastest clock

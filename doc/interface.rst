@@ -357,7 +357,18 @@ Requests that meet
      - never meet: a refill writes only lanes whose block is read out no later
        than the cycle of the write
    * - AHB access to a *core* register during the core reset
-     - ERROR. A handshake pending when the core reset asserts ends with ERROR
+     - ERROR. The core-in-reset flag (``STATUS`` bit 0) is set at the latest
+       at the third rising edge of ``fab_clk`` after ``core_rst_n`` falls, and
+       an access whose address phase is taken while it is set gets ERROR at
+       once. A handshake pending when the core reset asserts, which is one
+       that the core has not yet acknowledged, ends with ERROR when the flag
+       is set, and its request never reaches the core after the reset. Every
+       access whose data phase has run for fewer than two ``fab_clk`` cycles
+       is still pending, because the core needs longer to acknowledge. An
+       access that the core acknowledged before its reset asserted ends with
+       the core's response (the value read before the reset) or with ERROR,
+       whichever reaches the slave first, and with ERROR when both arrive at
+       one edge
    * - ``LANE_ENABLE`` change
      - an enabled lane's FIFO leaves reset and the lane sends fill blocks
        until ``LANE_START_FILL`` is reached. If other lanes run, the new lane
@@ -386,8 +397,9 @@ port is sampled high.
    * - AHB-Lite, fabric registers
      - the first address phase taken is at *e*\ 1 + 2 of ``fab_clk``
    * - AHB-Lite, core registers
-     - ERROR until the core-in-reset flag clears, which is within six
-       ``fab_clk`` cycles of *e*\ 1 + 1 of ``core_clk``
+     - ERROR until the core-in-reset flag clears, at the latest at the third
+       rising edge of ``fab_clk`` after *e*\ 1 + 1 of ``core_clk``. An address
+       phase taken after that edge reaches the core
    * - lanes
      - after the phy reset, each enabled lane sends fill blocks until its FIFO
        holds ``LANE_START_FILL`` blocks. After the core reset every lane is

@@ -625,6 +625,27 @@ A reset of one domain alone leaves the others running. The interface
 description gives the first edge at which each port accepts a transfer after
 each reset.
 
+The fabric sees the core reset as the core-in-reset flag. The second stage of
+the core reset synchronizer, which sets without ``core_clk``, crosses into the
+fabric through a ``fetx_sync`` for both of its edges, so every ``fab_clk``
+register takes the same value of the flag. While the flag is set the AHB slave
+refuses accesses to core registers and aborts a pending handshake, which drops
+its request. The core side of the handshake is cleared by the core reset
+itself, so the reset can only lower its acknowledge, which the slave never
+takes as a reply.
+
+The minimum core reset covers that abort. The flag is set at most three
+``fab_clk`` cycles after the second stage of the core reset synchronizer
+rises, the request falls at the next ``fab_clk`` edge, and the core's request
+synchronizer shows it three core cycles later. With 0.7 ns for each of the two
+crossings (Lantana-FETX clocking and constraints, Crossings and resets) that is
+10.3 ns. The core side of the handshake leaves reset no earlier than 18 core
+cycles (13.3 ns) after the assertion, 16 for the reset and two for its
+synchronizer, so an aborted request never reaches the core after the reset.
+This holds for any ``fab_clk`` faster than 412 MHz. The second stage rises
+through its asynchronous clear, an arc that timing analysis does not check,
+and the 3 ns of margin also covers that delay.
+
 Test
 ----
 
