@@ -69,6 +69,7 @@ module fetx
   logic phy_reset;
   logic fab_reset;
   logic core_reset_in_fab;
+  logic core_reset_held;
   logic enc_active;
   logic wr_active;
   logic ref_active;
@@ -103,6 +104,7 @@ module fetx
     .phy_reset         (phy_reset),
     .fab_reset         (fab_reset),
     .core_reset_in_fab (core_reset_in_fab),
+    .core_reset_held   (core_reset_held),
     .lane_reset        (lane_reset)
   );
 
@@ -379,6 +381,7 @@ module fetx
   fetx_am_gap u_am_gap (
     .core_clk    (core_root_clk),
     .core_reset  (core_reset),
+    .core_held   (core_reset_held),
     .core_period (am_period),
     .core_length (am_length),
     .clk         (phy_root_clk),

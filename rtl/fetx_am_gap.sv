@@ -3,6 +3,7 @@ module fetx_am_gap
 (
   input  logic        core_clk,
   input  logic        core_reset,
+  input  logic        core_held,
   input  logic [17:0] core_period,
   input  logic [7:0]  core_length,
   input  logic        clk,
@@ -62,7 +63,7 @@ module fetx_am_gap
     .WIDTH (2)
   ) u_ready_sync (
     .clk (clk),
-    .d   ({ready, core_reset}),
+    .d   ({ready, core_held}),
     .q   ({ready_seen, core_reset_seen})
   );
 

@@ -27,6 +27,7 @@ module fetx_clock_reset
   output logic                 phy_reset,
   output logic                 fab_reset,
   output logic                 core_reset_in_fab,
+  output logic                 core_reset_held,
   output logic [INSTANCES-1:0] lane_reset
 );
 
@@ -93,6 +94,8 @@ module fetx_clock_reset
     .d   (core_reset_stage),
     .q   (core_reset_in_fab)
   );
+
+  assign core_reset_held = core_reset_stage;
 
   // core branch gates
   fetx_clock_gate u_enc_gate (
