@@ -228,7 +228,7 @@ module fetx
   logic [CLIENTS*7-1:0]          region_base;
   logic [CLIENTS*REGION_UNIT_BITS-1:0] region_size;
   logic [CLIENTS*FILL_BITS-1:0]  region_fill;
-  logic [CLIENTS-1:0]            region_tail_end;
+  logic [CLIENTS*PARTIAL_BITS-1:0] region_partial;
   logic [CLIENTS-1:0]            client_idle;
   logic                          client_clear_valid;
   logic [CLIENT_BITS-1:0]        client_clear_client;
@@ -282,7 +282,7 @@ module fetx
     .region_base         (region_base),
     .region_size         (region_size),
     .region_fill         (region_fill),
-    .region_tail_end     (region_tail_end),
+    .region_partial      (region_partial),
     .bank_wr_en          (bank_wr_en),
     .bank_wr_row         (bank_wr_row),
     .bank_wr_data        (bank_wr_data),
@@ -331,7 +331,7 @@ module fetx
     .region_base         (region_base),
     .region_size         (region_size),
     .region_fill         (region_fill),
-    .region_tail_end     (region_tail_end),
+    .region_partial      (region_partial),
     .client_idle         (client_idle),
     .client_clear_valid  (client_clear_valid),
     .client_clear_client (client_clear_client),

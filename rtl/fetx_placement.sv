@@ -28,7 +28,7 @@ module fetx_placement
   input  logic [INSTANCES*LANE_FIFO_PTR_BITS-1:0] lane_free,
 
   input  logic [CLIENTS*FILL_BITS-1:0]            region_fill,
-  input  logic [CLIENTS-1:0]                      region_tail_end,
+  input  logic [CLIENTS*PARTIAL_BITS-1:0]         region_partial,
   output logic [CLIENTS-1:0]                      fill_nonzero,
   output logic [CLIENTS-1:0]                      fill_mask,
   output logic [CLIENTS-1:0]                      waiting,
@@ -104,6 +104,15 @@ module fetx_placement
   logic [CLIENTS-1:0]                       short_fill;
   logic [CLIENTS-1:0][3:0]                  refill_count;
 
+  // start of the frame whose end is not yet written, while fewer than 16 of
+  // its blocks are, counted from D
+  logic [CLIENTS-1:0]                       tail_end;
+  logic [CLIENTS-1:0][6:0]                  start_offset;
+  logic [CLIENTS-1:0][6:0]                  start_distance;
+  logic [CLIENTS-1:0]                       start_near;
+  logic [CLIENTS-1:0][2:0]                  start_rank;
+  logic [CLIENTS-1:0]                       at_start;
+
   // fill as seen after the fetch being presented, which the region
   // subtracts only at the end of this cycle
   logic [CLIENTS-1:0][3:0]                  pending_count;
@@ -125,6 +134,9 @@ module fetx_placement
   logic [WALK_WIDTH-1:0]                    position_boundary;
   logic [WALK_WIDTH-1:0]                    position_tail_end;
   logic [WALK_WIDTH-1:0]                    position_wait;
+  logic [WALK_WIDTH-1:0]                    position_near;
+  logic [WALK_WIDTH-1:0][2:0]               position_start;
+  logic [WALK_WIDTH-1:0]                    beyond;
   logic [WALK_WIDTH-1:0][2:0]               position_low;
   logic [WALK_WIDTH-1:0]                    covered;
   logic [WALK_WIDTH-1:0]                    written;
@@ -207,7 +219,25 @@ module fetx_placement
   logic [2:0]                               stage5_split;
 
   assign hit = group_hit;
-  assign wanted = group_wanted;
+
+  // the offset comes from registers alone, so only one add follows D
+  always_comb begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      logic [FILL_BITS-1:0]    unfetched;
+      logic [PARTIAL_BITS-1:0] partial;
+      logic [5:0]              rest;
+      unfetched = region_fill[c*FILL_BITS +: FILL_BITS] - FILL_BITS'(pending_count[c]);
+      partial = region_partial[c*PARTIAL_BITS +: PARTIAL_BITS];
+      rest = unfetched[FILL_BITS-1:5] != '0 ? 6'd31 : {1'b0, unfetched[4:0]};
+      tail_end[c] = partial == '0;
+      start_offset[c] = {1'b0, rest} - {2'b0, partial};
+      start_distance[c] = start_offset[c] + {3'b0, distance[c]};
+      start_near[c] = !tail_end[c] && !partial[4] && start_distance[c][6:3] == '0;
+      start_rank[c] = start_distance[c][2:0];
+      at_start[c] = start_near[c] && start_rank[c] == '0;
+      wanted[c] = start_near[c] && start_rank[c] < group_wanted[c] ? start_rank[c] : group_wanted[c];
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < CLIENTS; c++) begin
@@ -231,9 +261,9 @@ module fetx_placement
       outstanding[c] = decided_one[c] || decided_two[c] || decided_three[c];
       ended[c] = read_seen[c] ? read_seen_end[c] : last_end[c];
       read_boundary[c] = !outstanding[c] && ended[c];
-      boundary[c] = read_boundary[c] || (known_end[c] && known_value[c]);
+      boundary[c] = read_boundary[c] || (known_end[c] && known_value[c]) || at_start[c];
       reach[c] = ahead > 5'd8 ? 4'd8 : ahead[3:0];
-      waiting[c] = boundary[c] && !region_tail_end[c] && region_fill[c*FILL_BITS+4 +: FILL_BITS-4] == '0 && ahead < 5'd16;
+      waiting[c] = at_start[c] || (boundary[c] && !tail_end[c] && region_fill[c*FILL_BITS+4 +: FILL_BITS-4] == '0 && ahead < 5'd16);
       refill_count[c] = reach[c] - distance[c];
       cover_fetched[c] = {1'b0, wanted[c]} < distance[c] ? wanted[c] : distance[c][2:0];
       short_fill[c] = {1'b0, wanted[c]} > distance[c] && fill_avail[c] < 4'(wanted[c]) - distance[c];
@@ -250,15 +280,20 @@ module fetx_placement
       position_boundary[j] = 1'b0;
       position_tail_end[j] = 1'b0;
       position_wait[j] = 1'b0;
+      position_near[j] = 1'b0;
+      position_start[j] = '0;
       position_low[j] = '0;
       for (int c = 0; c < CLIENTS; c++) begin
-        opening[j] = opening[j] | (hit[j][c] && fill_nonzero[c] && distance[c] == {1'b0, group_rank[j]});
+        opening[j] = opening[j] | (hit[j][c] && fill_nonzero[c] && distance[c] == {1'b0, group_rank[j]}
+                                   && !(start_near[c] && group_rank[j] >= start_rank[c]));
         stranded[j] = stranded[j] | (hit[j][c] && !boundary[c]);
         position_distance[j] = position_distance[j] | ({4{hit[j][c]}} & distance[c]);
         position_avail[j] = position_avail[j] | ({4{hit[j][c]}} & fill_avail[c]);
         position_boundary[j] = position_boundary[j] | (hit[j][c] && boundary[c]);
-        position_tail_end[j] = position_tail_end[j] | (hit[j][c] && region_tail_end[c]);
+        position_tail_end[j] = position_tail_end[j] | (hit[j][c] && tail_end[c]);
         position_wait[j] = position_wait[j] | (hit[j][c] && waiting[c]);
+        position_near[j] = position_near[j] | (hit[j][c] && start_near[c]);
+        position_start[j] = position_start[j] | ({3{hit[j][c]}} & start_rank[c]);
         position_low[j] = position_low[j] | ({3{hit[j][c]}} & decided_low[c]);
       end
     end
@@ -351,13 +386,15 @@ module fetx_placement
     for (int j = 0; j < WALK_WIDTH; j++) begin
       covered[j] = {1'b0, group_rank[j]} < position_distance[j];
       written[j] = {2'b0, group_rank[j]} < {1'b0, position_distance[j]} + {1'b0, position_avail[j]};
-      block[j] = group_valid && group_assigned[j] && !position_wait[j] && (mine[j] ? written[j] : covered[j]);
+      beyond[j] = position_near[j] && group_rank[j] >= position_start[j];
+      block[j] = group_valid && group_assigned[j] && !position_wait[j] && !beyond[j] && (mine[j] ? written[j] : covered[j]);
       // an unwritten block is judged by the last block written, so a client
       // that runs dry between frames gets idles, not errors. a frame starts
       // only once its end or 16 blocks are written, so that refills of a
       // shallow region are not one or two blocks each
       idle[j] = group_valid && group_assigned[j] && !block[j]
-             && (position_wait[j] || (position_boundary[j] && position_distance[j] == '0 && !mine[j]) || (!written[j] && position_tail_end[j]));
+             && (position_wait[j] || beyond[j] || (position_boundary[j] && position_distance[j] == '0 && !mine[j])
+                 || (!written[j] && position_tail_end[j]));
       underrun[j] = group_valid && group_assigned[j] && !block[j] && !idle[j];
       queue_lane[j] = position_low[j] + group_rank[j];
     end

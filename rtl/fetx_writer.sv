@@ -44,7 +44,7 @@ module fetx_writer
   output logic [CLIENTS*7-1:0]                region_base,
   output logic [CLIENTS*REGION_UNIT_BITS-1:0] region_size,
   output logic [CLIENTS*FILL_BITS-1:0]        region_fill,
-  output logic [CLIENTS-1:0]                  region_tail_end,
+  output logic [CLIENTS*PARTIAL_BITS-1:0]     region_partial,
 
   output logic [BANKS-1:0]                    bank_wr_en,
   output logic [BANKS*BANK_ROW_BITS-1:0]      bank_wr_row,
@@ -65,7 +65,7 @@ module fetx_writer
   logic [BASE_BITS-1:0]        base [CLIENTS];
   logic [REGION_UNIT_BITS-1:0] size [CLIENTS];
   logic [OFFSET_BITS-1:0]      tail [CLIENTS];
-  logic [CLIENTS-1:0]          tail_end;
+  logic [PARTIAL_BITS-1:0]     partial [CLIENTS];
   logic [FILL_BITS-1:0]        fill [CLIENTS];
   logic [FREE_BITS-1:0]        free_blocks [CLIENTS];
   logic [CLIENTS-1:0]          at_threshold;
@@ -102,8 +102,10 @@ module fetx_writer
   logic [CLIENT_BITS-1:0]      stage_client;
   logic [CLIENTS-1:0]          stage_hits;
   logic [3:0]                  stage_written;
-  logic                        stage_end;
-  logic                        word_end;
+  logic                        stage_closed;
+  logic [3:0]                  stage_after;
+  logic                        word_closed;
+  logic [3:0]                  word_after;
   logic [CHARGE_BITS-1:0]      stage_release;
   logic [CHANGE_BITS-1:0]      stage_change;
 
@@ -156,12 +158,20 @@ module fetx_writer
     end
   end
 
-  // last kept block ends a frame: any control block but a start
+  // kept blocks after the last one that ends a frame (any control block
+  // but a start)
   always_comb begin
-    word_end = 1'b0;
+    word_closed = 1'b0;
+    word_after = '0;
     for (int i = 0; i < WORD_BLOCKS; i++) begin
-      if (deleting ? survivor[i] : word_count > 4'(i))
-        word_end = block[i][BLOCK_BITS-1] && block[i][7:0] != START_PAYLOAD[7:0];
+      if (deleting ? survivor[i] : word_count > 4'(i)) begin
+        if (block[i][BLOCK_BITS-1] && block[i][7:0] != START_PAYLOAD[7:0]) begin
+          word_closed = 1'b1;
+          word_after = '0;
+        end else begin
+          word_after = word_after + 4'd1;
+        end
+      end
     end
   end
 
@@ -254,7 +264,8 @@ module fetx_writer
   always_ff @(posedge clk) begin
     stage_client <= word_client;
     stage_written <= discard ? '0 : kept;
-    stage_end <= word_end;
+    stage_closed <= word_closed;
+    stage_after <= word_after;
     stage_release <= word_last ? word_charge : '0;
     stage_change <= CHANGE_BITS'(word_last ? word_charge : '0) - CHANGE_BITS'(discard ? '0 : kept);
     for (int j = 0; j < BANKS; j++) begin
@@ -356,6 +367,8 @@ module fetx_writer
     logic [3:0]              written;
     logic [3:0]              fetched;
     logic [FILL_BITS-1:0]    fill_sum;
+    logic [PARTIAL_BITS-1:0] partial_wide;
+    logic [PARTIAL_BITS-1:0] partial_sum;
     logic [CHANGE_BITS-1:0]  stage_term;
     logic [DELTA_BITS-1:0]   delta;
     logic [FREE_BITS-1:0]    fill_term;
@@ -371,6 +384,10 @@ module fetx_writer
     assign fetched = fetch_valid && fetch_client == CLIENT_BITS'(c) ? fetch_count : '0;
 
     assign fill_sum = fill[c] + FILL_BITS'(written) - FILL_BITS'(fetched);
+
+    // blocks written since the last end, counted up to 16
+    assign partial_wide = partial[c] + PARTIAL_BITS'(written);
+    assign partial_sum = partial_wide > PARTIAL_BITS'(16) ? PARTIAL_BITS'(16) : partial_wide;
 
     // a flush returns the whole fill, including a word written in the same
     // cycle, which lands beyond the new tail and is dropped
@@ -400,7 +417,7 @@ module fetx_writer
         tail[c] <= '0;
         fill[c] <= '0;
         free_blocks[c] <= '0;
-        tail_end[c] <= 1'b1;
+        partial[c] <= '0;
       end else begin
         if (opened) begin
           base[c] <= region_wr_base;
@@ -418,9 +435,9 @@ module fetx_writer
 
         // seen by the read path together with the fill
         if (opened || flushed)
-          tail_end[c] <= 1'b1;
+          partial[c] <= '0;
         else if (written != '0)
-          tail_end[c] <= stage_end;
+          partial[c] <= stage_closed ? PARTIAL_BITS'(stage_after) : partial_sum;
         free_blocks[c] <= opened ? {1'b0, region_wr_size, UNIT_SHIFT'(0)} : free_sum;
       end
     end
@@ -442,7 +459,7 @@ module fetx_writer
     assign region_base[c*BASE_BITS +: BASE_BITS] = base[c];
     assign region_size[c*REGION_UNIT_BITS +: REGION_UNIT_BITS] = size[c];
     assign region_fill[c*FILL_BITS +: FILL_BITS] = fill[c];
-    assign region_tail_end[c] = tail_end[c];
+    assign region_partial[c*PARTIAL_BITS +: PARTIAL_BITS] = partial[c];
   end
 
 endmodule
