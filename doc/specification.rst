@@ -372,6 +372,8 @@ overhead block, or holds the whole group. For the *j*-th position of client *c*
 in the group, the block is *D* + *j*:
 
 * a client waiting to start a frame gets an I block,
+* a block at or after the first block of a frame that may not start yet
+  (below) is an I block,
 * otherwise the block is covered if it is below *F*, or if the client holds
   this cycle's reservation,
 * a client whose first uncovered block is below *T* takes the reservation if it
@@ -382,22 +384,36 @@ in the group, the block is *D* + *j*:
 * an uncovered block that is written is an I block at a frame boundary and
   holds the group mid-frame.
 
-Whether a client is at a frame boundary is judged in two ways. For a block that
-is not yet written, the client is at a boundary when the last block written to
-its region was a T, I or E block (the writer keeps this bit per client, and the
-decided pointer has then reached the tail). For a written block that is not
-covered, the client is at a boundary when its last decided block is known to
-be a T, I or E block. That is known from the end flag that each queue entry
-keeps beside its block, once the entry of the last decided block has landed
-(its refill was selected three or more cycles before), or, with no block of
-the client decided and not yet read out, from the last block read out of the
-queue. A last decided block whose refill is still in flight counts as
-mid-frame. Judging unwritten blocks by the read-out alone would send E blocks
-between frames to any client whose slots are closer than three cycles, and
-judging written ones by the read-out alone would let a client with decisions
-in flight start a frame before the frame-start wait applies. The writer's
-last-block bit follows the last block kept, so a gap block that is not deleted
-sets it.
+The writer counts for each client the blocks written since the last T, I or
+E block, up to 16. The count follows the blocks kept, so a gap block that is
+not deleted clears it. Whether a client is at a frame boundary is judged in
+three ways:
+
+* For a block that is not yet written, the client is at a boundary when the
+  count is zero, that is when the last block written was a T, I or E block
+  (the decided pointer has then reached the tail).
+* While the count is between 1 and 15, the first block of the frame whose end
+  is not yet written lies that many blocks below *T*. A client whose decided
+  pointer stands on that block is at a boundary and waits. A group decides the
+  client's blocks only up to the block before it, and the client's later
+  positions in the group carry I blocks.
+* Otherwise, for a written block that is not covered, the client is at a
+  boundary when its last decided block is known to be a T, I or E block. That
+  is known from the end flag that each queue entry keeps beside its block,
+  once the entry of the last decided block has landed (its refill was
+  selected three or more cycles before), or, with no block of the client
+  decided and not yet read out, from the last block read out of the queue. A
+  last decided block whose refill is still in flight counts as mid-frame.
+
+A frame whose end is not yet written therefore never starts before 16 of its
+blocks are written, even when the block before it is still in flight or is
+decided in the same group. A frame whose end is already written can start
+while the refill of the block before it is in flight, although none of the
+conditions in `Rate adaptation`_ holds. Such a frame cannot run dry, and a hold
+until the end flag lands would stall the walk more often than the lanes allow
+under partial load.
+Judging unwritten blocks by the read-out alone would send E blocks between
+frames to any client whose slots are closer than three cycles.
 
 An unassigned slot carries an E block and counts no underrun. A calendar entry
 whose client number is ``CLIENTS`` or above is treated as unassigned.
