@@ -316,6 +316,7 @@ module fetx
   logic [INSTANCES*WALK_WIDTH*BLOCK_BITS-1:0] lane_wr_data;
   logic [INSTANCES*LANE_FIFO_PTR_BITS-1:0]    lane_free;
   logic [INSTANCES-1:0]                       lane_running;
+  logic [INSTANCES-1:0]                       lane_permit;
 
   // placement events for the counters
   logic [WALK_WIDTH-1:0]                      out_valid;
@@ -356,6 +357,7 @@ module fetx
     .lane_enable         (lane_enable),
     .lane_free           (lane_free),
     .lane_running        (lane_running),
+    .lane_permit         (lane_permit),
     .lane_wr_valid       (lane_wr_valid),
     .lane_wr_type        (lane_wr_type),
     .lane_wr_data        (lane_wr_data),
@@ -413,6 +415,7 @@ module fetx
       .clk           (lane_clk[n]),
       .reset         (lane_reset[n]),
       .gap           (am_gap),
+      .permit        (lane_permit[n]),
       .fifo_valid    (rd_valid),
       .fifo_ready    (rd_ready),
       .fifo_data     (rd_data),

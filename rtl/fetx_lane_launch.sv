@@ -4,6 +4,7 @@ module fetx_lane_launch
   input  logic                          clk,
   input  logic                          reset,
   input  logic                          gap,
+  input  logic                          permit,
   input  logic                          fifo_valid,
   output logic                          fifo_ready,
   input  logic [2*BLOCK_BITS-1:0]       fifo_data,
@@ -18,6 +19,7 @@ module fetx_lane_launch
   localparam int LANE_BLOCK_BITS = LANE_BITS / 2;
   localparam logic [LANE_BLOCK_BITS-1:0] FILL_BLOCK = {ERROR_PAYLOAD, 2'b01};
 
+  logic                 permit_seen;
   logic                 started;
   logic [LANE_BITS-1:0] entry_blocks;
   logic [LANE_BITS-1:0] data_out;
@@ -41,6 +43,14 @@ module fetx_lane_launch
   assign entry_blocks[LANE_BLOCK_BITS-1:0] = lane_block(fifo_type[1:0], fifo_data[BLOCK_BITS-1:0]);
   assign entry_blocks[LANE_BITS-1:LANE_BLOCK_BITS] = lane_block(fifo_type[3:2], fifo_data[2*BLOCK_BITS-1:BLOCK_BITS]);
 
+  // the permit falls with the FIFO clear, and the two reset edges of an
+  // enable flush the synchronizer before started can rise
+  fetx_sync u_permit_sync (
+    .clk (clk),
+    .d   (permit),
+    .q   (permit_seen)
+  );
+
   assign fifo_ready = !gap && started && fifo_valid;
 
   always_ff @(posedge clk) begin
@@ -50,7 +60,7 @@ module fetx_lane_launch
       valid_out <= 1'b0;
       data_out <= '0;
     end else begin
-      if (fifo_fill >= LANE_FIFO_PTR_BITS'(LANE_START_FILL)) begin
+      if (permit_seen && fifo_fill >= LANE_FIFO_PTR_BITS'(LANE_START_FILL)) begin
         started <= 1'b1;
       end
       if (!gap && started && !fifo_valid) begin

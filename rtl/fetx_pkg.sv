@@ -31,6 +31,7 @@ package fetx_pkg;
   localparam int LANE_FIFO_BLOCKS = 64;
   localparam int LANE_FIFO_PTR_BITS = 7;
   localparam int LANE_START_FILL = 24;
+  localparam int LANE_JOIN_LEAD = 8;
   localparam int LANE_BITS = 132;
 
   // bus

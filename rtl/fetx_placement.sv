@@ -26,6 +26,7 @@ module fetx_placement
   input  logic [INSTANCES-1:0]                    lane_enable,
   input  logic [INSTANCES-1:0]                    lane_running,
   input  logic [INSTANCES*LANE_FIFO_PTR_BITS-1:0] lane_free,
+  output logic [INSTANCES-1:0]                    lane_permit,
 
   input  logic [CLIENTS*FILL_BITS-1:0]            region_fill,
   input  logic [CLIENTS-1:0]                      region_tail_end,
@@ -148,6 +149,13 @@ module fetx_placement
   logic [INSTANCES-1:0][2:0]                done_writes;
   logic [INSTANCES-1:0]                     short_room;
   logic [INSTANCES-1:0][PENDING_BITS-1:0]   pending_after;
+
+  // lane start permits
+  logic [INSTANCES-1:0]                     lane_open;
+  logic [INSTANCES-1:0]                     reference;
+  logic [INSTANCES-1:0][7:0]                done_count;
+  logic [INSTANCES-1:0][7:0]                lane_level;
+  logic [INSTANCES-1:0]                     caught_up;
 
   // client updates
   logic                                     early_take;
@@ -336,6 +344,46 @@ module fetx_placement
       else
         pending[n] <= take ? pending_after[n] + PENDING_BITS'(new_writes[n]) : pending_after[n];
     end
+  end
+
+  // A lane that joins running lanes may start reading only once its FIFO has
+  // caught up with theirs, because the walk writes every lane at one rate and
+  // a lane that starts low stays low. The level of a lane is its fill less the
+  // positions written to it since the restart, which takes out the phase of
+  // the walk between instances, and a lane not yet reading has a fixed level.
+  // The permit is given LANE_JOIN_LEAD blocks early, to cover the reads that
+  // the pointer synchronizers and the permit crossing still hide.
+  assign lane_open = lane_enable & lane_running;
+  assign reference = lane_open & lane_permit;
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < INSTANCES; n++) begin
+      if (reset || restart)
+        done_count[n] <= '0;
+      else
+        done_count[n] <= done_count[n] + 8'(done_writes[n]);
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < INSTANCES; n++)
+      lane_level[n] = 8'(LANE_FIFO_BLOCKS) - 8'(lane_free[n*LANE_FIFO_PTR_BITS +: LANE_FIFO_PTR_BITS]) - done_count[n];
+  end
+
+  always_comb begin
+    for (int n = 0; n < INSTANCES; n++) begin
+      caught_up[n] = 1'b0;
+      for (int m = 0; m < INSTANCES; m++)
+        caught_up[n] = caught_up[n] | (reference[m] && $signed(lane_level[m] - lane_level[n] - 8'(LANE_JOIN_LEAD)) <= 0);
+    end
+  end
+
+  // lanes that find no lane running start together on their fill alone
+  always_ff @(posedge clk) begin
+    if (reset)
+      lane_permit <= '0;
+    else
+      lane_permit <= lane_open & (lane_permit | caught_up | {INSTANCES{reference == '0}});
   end
 
   // outcome of each position

@@ -32,8 +32,8 @@ reason = "the slave decodes a transfer from htrans[1] alone (IDLE and BUSY both 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane[*].u_fifo.rd_acknowledge", "g_lane[*].u_fifo.rd_gray", "g_lane[*].u_fifo.rd_needs", "g_lane[*].u_fifo.wr_gray", "g_lane[*].u_fifo.wr_request", "g_lane[*].u_launch.underrun_seen", "u_regs.u_core_regs.lane_enable", "u_regs.u_handshake.acknowledge", "u_regs.u_handshake.request"]
-reason = "two-flop synchronizers of fetx_sync: the lane FIFOs' Gray-coded pointers and their reset requests and acknowledges, the lane underrun flags and enables, and the register handshake's request and acknowledge, each a single bit or a Gray count"
+from = ["g_lane[*].u_fifo.rd_acknowledge", "g_lane[*].u_fifo.rd_gray", "g_lane[*].u_fifo.rd_needs", "g_lane[*].u_fifo.wr_gray", "g_lane[*].u_fifo.wr_request", "g_lane[*].u_launch.underrun_seen", "u_read_path.u_placement.lane_permit", "u_regs.u_core_regs.lane_enable", "u_regs.u_handshake.acknowledge", "u_regs.u_handshake.request"]
+reason = "two-flop synchronizers of fetx_sync: the lane FIFOs' Gray-coded pointers and their reset requests and acknowledges, the lane underrun flags, start permits and enables, and the register handshake's request and acknowledge, each a single bit or a Gray count"
 
 [[crossing]]
 scheme = "reset"
