@@ -172,8 +172,11 @@ After the resets, software programs the block in this order.
 5. Write ``LANE_ENABLE`` for the lanes the PHY uses. Each enabled lane sends
    fill blocks until its FIFO holds 24 blocks. ``LANE_STATUS`` bits 3:0 show
    which lane FIFOs are not yet running. A lane enabled later joins the
-   running lanes without disturbing them, and client blocks in its slots are
-   dropped until its FIFO runs.
+   running lanes without stopping them. It sends fill blocks until its FIFO
+   has caught up with theirs, which takes up to about 30 lane cycles outside
+   marker gaps, because it reads nothing while they read two blocks a cycle.
+   Client blocks in its slots are dropped until its FIFO runs and are sent
+   from then on.
 6. Start the MAC. ``mac_pause`` falls for every client whose region has room.
 
 Later calendar changes go through a switch, so that the receiver sees the

@@ -360,10 +360,16 @@ Requests that meet
      - ERROR. A handshake pending when the core reset asserts ends with ERROR
    * - ``LANE_ENABLE`` change
      - an enabled lane's FIFO leaves reset and the lane sends fill blocks
-       until ``LANE_START_FILL`` is reached. If other lanes run, the new lane
-       joins them without disturbing them, and client blocks in its slots are
-       dropped until its FIFO runs. A disabled lane holds valid low, and its
-       forwarded clock stops high within 8 lane cycles
+       until its FIFO holds ``LANE_START_FILL`` blocks and its start is
+       permitted. Lanes that find no lane running are permitted as soon as
+       their FIFO runs. If other lanes run, the new lane joins them without
+       stopping the walk and is permitted once its level is within
+       ``LANE_JOIN_LEAD`` blocks of theirs (see the specification, Placement
+       and the walk), so it sends fill blocks for longer. Client blocks in its
+       slots are dropped until its FIFO runs (``LANE_STATUS`` bit *n* clear).
+       From then on they are kept and sent, in slot order, once the lane
+       reads. A disabled lane holds valid low, and its forwarded clock stops
+       high within 8 lane cycles
    * - ``AM_PERIOD`` or ``AM_LENGTH`` write while a lane is enabled
      - not allowed, because the values reach the gap counter without a
        synchronizer

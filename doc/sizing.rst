@@ -427,9 +427,72 @@ The lane FIFO holds 64 blocks, the next power of two above 44, which leaves
 counts. Block pointers are 7 bits (``LANE_FIFO_PTR_BITS``). The start fill
 is 24 blocks (``LANE_START_FILL``).
 
-During a marker gap every lane stops reading for 10 lane cycles (20 blocks).
-The FIFOs fill, the walk holds, and every lane resumes with a full FIFO, so the
-gap costs no margin.
+Long marker gaps and joining lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+During a marker gap every lane stops reading while the walk goes on. The
+default gap of 10 lane cycles fills the FIFOs a little and costs no margin.
+The registers allow any ``AM_LENGTH`` of up to 255 lane cycles in any
+``AM_PERIOD``, and a gap long enough to fill every FIFO leaves the walk held
+at the first full lane *k* in walk order, possibly at the first group of its
+segment. When the gap ends, the walk must wait for lane *k* to read a whole
+segment (21 blocks with overhead) before it moves on, and the lane *p* just
+before *k* in walk order reads all that time and gets nothing. Its lowest
+fill, as its read side sees it, follows from the time until its next write
+is visible there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - lane *k* reads 21 blocks
+     - 10.5 lane cycles
+   * - its reads reach the free count (synchronizer, two registers) and the
+       decision
+     - 5 core cycles
+   * - the segments of the two instances between *k* and *p*
+     - 8.4 core cycles
+   * - decision to lane FIFO write
+     - 5 core cycles
+   * - write pointer published, synchronized and registered
+     - 1 core cycle and 3 lane cycles
+   * - total
+     - 13.5 lane cycles and 19.4 core cycles, 24.7 lane cycles
+
+Lane *p* reads 49 blocks in 24.7 lane cycles, so from a full FIFO of 64 it
+keeps at least 15 blocks. A shorter gap does not hold the walk at a full lane,
+and a shorter stretch of reads between two gaps ends the drain earlier, so a
+long gap followed by at least 25 lane cycles of reads is the worst case for
+every ``AM_LENGTH`` and ``AM_PERIOD``, including gaps of half the period or
+more. Without long gaps the lowest fill is 64 less the 38 blocks estimated
+above, 26 blocks.
+
+These 15 blocks hold for lanes at one level. The level of a lane is its fill
+less the positions written to it (see the specification, Placement and the
+walk). The levels of reading lanes keep
+their differences, and the walk holds on the highest. A lane that started
+reading *d* blocks below the others therefore keeps a lowest fill of
+15 - *d*, and a lane that started *d* blocks above them lowers theirs by *d*.
+A joining lane that starts at ``LANE_START_FILL`` while the others are full
+has *d* = 40 and runs dry after long gaps.
+
+A joining lane starts on its permit instead. The permit is set in the first
+core cycle in which the level of the running lane, as the write side sees it,
+is at most ``LANE_JOIN_LEAD`` = 8 blocks above the joining lane's. That level
+falls by at most one entry (2 blocks) a core cycle, so it is then 7 or 8
+blocks above. It still counts the reads of the last 5 core cycles (at most
+3 entries, 6 blocks), and the running lane reads 3 more entries (6 blocks)
+while the permit crosses its synchronizer and the launch starts, which adds up
+to 14 blocks with the margin of one lane edge in each crossing. Inside a gap
+both are 0. At its first read the joining lane is therefore between 8 blocks
+below and 7 blocks above the running lane, and the lowest fill of any lane is
+at least 15 - 8 = 7 blocks.
+
+This bound covers a lane that joins lanes at one level. The permit compares
+with the lowest running lane, so a second lane that joins while an earlier
+joined lane still runs 8 blocks low can start up to 16 blocks below the
+highest lane, where the bound no longer holds.
 
 Pipeline depths
 ---------------

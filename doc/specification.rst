@@ -53,6 +53,9 @@ Parameters and sizes
    * - ``LANE_START_FILL``
      - 24
      - lane FIFO fill at which a lane starts reading
+   * - ``LANE_JOIN_LEAD``
+     - 8 blocks
+     - level below the running lanes at which a joining lane may start
    * - ``PAUSE_REACTION``
      - 4 core cycles
      - reaction time of the MAC to ``mac_pause``
@@ -415,6 +418,27 @@ from instance 0 with a new overhead multiframe and the calendar named by
 stopping the walk, so the other instances are not disturbed. With every lane
 disabled the walk runs and drops every write.
 
+A lane starts reading only with a start permit, so that a lane that joins
+running lanes starts at their level. The walk writes every lane at one rate,
+and a lane that started lower would stay lower and run dry after long marker
+gaps. For each instance the walk counts the positions that reach the lane
+FIFO write stage after its restart, whether the lane takes them or not. The
+level of a lane is its fill as the write side sees it (64 less the free count)
+less that count. It removes the walk's phase between instances and changes
+only with the lane's reads, so the levels of lanes that read keep their
+differences, and the level of a lane not yet reading stays fixed while the
+others fall. The permit of an enabled lane whose FIFO runs is set:
+
+* in the cycle after its FIFO runs, if no other enabled lane with a running
+  FIFO has its permit (lanes enabled together start on ``LANE_START_FILL``
+  alone),
+* otherwise once its level is at most ``LANE_JOIN_LEAD`` blocks below the
+  level of at least one such lane.
+
+The permit clears when the lane is disabled or its FIFO leaves the running
+state. While a joining lane waits for its permit the walk writes it like the
+others, its room is checked, and the blocks written are sent once it reads.
+
 *D* of each client advances by the number of its blocks decided in the cycle,
 up to five, in a one-cycle loop.
 
@@ -528,8 +552,10 @@ data 0. Both registers reach the counter without a synchronizer, so they are
 static values and are written only while every lane is disabled.
 
 A lane that leaves reset sends fill blocks (two E blocks a cycle, valid high
-outside gaps). From the cycle after its FIFO first holds ``LANE_START_FILL``
-blocks it reads one entry each lane cycle outside gaps. A lane that then finds
+outside gaps). Its start permit (see `Placement and the walk`_) reaches the
+lane through a synchronizer. From the cycle after the synchronized permit is
+high and its FIFO holds ``LANE_START_FILL`` blocks, the lane reads one entry
+each lane cycle outside gaps. A lane that then finds
 its FIFO empty sends fill blocks for that cycle and sets its underrun flag
 (``LANE_STATUS``). The flag clears when the lane is reset, which includes a
 disable.
