@@ -184,9 +184,12 @@ After the resets, software programs the block in this order.
    fill blocks until its FIFO holds 24 blocks. ``LANE_STATUS`` bits 3:0 show
    which lane FIFOs have not yet ended their clear handshake. A bit clears
    about 20 ns after the enable, before the lane reads its first entry, so a
-   cleared bit does not mean that the lane sends client data yet. A lane enabled later joins the
-   running lanes without disturbing them, and client blocks in its slots are
-   dropped until its FIFO runs.
+   cleared bit does not mean that the lane sends client data yet. A lane
+   enabled later joins the running lanes without stopping them. It sends fill
+   blocks until its FIFO has caught up with theirs, which takes up to about 30
+   lane cycles outside marker gaps, because it reads nothing while they read
+   two blocks a cycle. Client blocks in its slots are dropped until its FIFO
+   runs and are sent from then on.
 6. Start the MAC. ``mac_pause`` falls for every client whose region has room.
 
 The 22 ns follow from the fetch that the phy side repeats during its reset.
