@@ -46,7 +46,9 @@ SS (C13) is open, so release 1.1 is not signed off.
        at a frame boundary starts its next frame only once the frame's end or
        16 blocks are written, and background refills serve waiting clients
        last. The frame boundary is also known for a client with decisions in
-       flight, from the end flags kept in its queue. The review's case of 32
+       flight, from the end flags kept in its queue once they land, and the
+       writer's count of blocks written since the last frame end gives where
+       a frame without a written end starts. The review's case of 32
        clients cannot be built at 8 clients; the runs use 8 clients of 10
        slots.
      - ``+test=load50``, ``+test=load80``
