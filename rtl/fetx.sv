@@ -231,6 +231,7 @@ module fetx
   logic [CLIENTS*REGION_UNIT_BITS-1:0] region_size;
   logic [CLIENTS*FILL_BITS-1:0]  region_fill;
   logic [CLIENTS*PARTIAL_BITS-1:0] region_partial;
+  logic [CLIENTS*START_BASE_BITS-1:0] region_start_base;
   logic [CLIENTS-1:0]            client_idle;
   logic                          client_clear_valid;
   logic [CLIENT_BITS-1:0]        client_clear_client;
@@ -285,6 +286,7 @@ module fetx
     .region_size         (region_size),
     .region_fill         (region_fill),
     .region_partial      (region_partial),
+    .region_start_base   (region_start_base),
     .bank_wr_en          (bank_wr_en),
     .bank_wr_row         (bank_wr_row),
     .bank_wr_data        (bank_wr_data),
@@ -335,6 +337,7 @@ module fetx
     .region_size         (region_size),
     .region_fill         (region_fill),
     .region_partial      (region_partial),
+    .region_start_base   (region_start_base),
     .client_idle         (client_idle),
     .client_clear_valid  (client_clear_valid),
     .client_clear_client (client_clear_client),

@@ -14,6 +14,7 @@ package fetx_pkg;
   localparam int REGION_UNIT_BITS = 8;
   localparam int FILL_BITS = 12;
   localparam int PARTIAL_BITS = 5;
+  localparam int START_BASE_BITS = 7;
   localparam int RA_DEPTH = 8;
 
   // blocks

@@ -30,6 +30,7 @@ module fetx_placement
 
   input  logic [CLIENTS*FILL_BITS-1:0]            region_fill,
   input  logic [CLIENTS*PARTIAL_BITS-1:0]         region_partial,
+  input  logic [CLIENTS*START_BASE_BITS-1:0]      region_start_base,
   output logic [CLIENTS-1:0]                      fill_nonzero,
   output logic [CLIENTS-1:0]                      fill_mask,
   output logic [CLIENTS-1:0]                      waiting,
@@ -231,14 +232,10 @@ module fetx_placement
   // the offset comes from registers alone, so only one add follows D
   always_comb begin
     for (int c = 0; c < CLIENTS; c++) begin
-      logic [FILL_BITS-1:0]    unfetched;
       logic [PARTIAL_BITS-1:0] partial;
-      logic [5:0]              rest;
-      unfetched = region_fill[c*FILL_BITS +: FILL_BITS] - FILL_BITS'(pending_count[c]);
       partial = region_partial[c*PARTIAL_BITS +: PARTIAL_BITS];
-      rest = unfetched[FILL_BITS-1:5] != '0 ? 6'd31 : {1'b0, unfetched[4:0]};
       tail_end[c] = partial == '0;
-      start_offset[c] = {1'b0, rest} - {2'b0, partial};
+      start_offset[c] = region_start_base[c*START_BASE_BITS +: START_BASE_BITS] - {3'b0, pending_count[c]};
       start_distance[c] = start_offset[c] + {3'b0, distance[c]};
       start_near[c] = !tail_end[c] && !partial[4] && start_distance[c][6:3] == '0;
       start_rank[c] = start_distance[c][2:0];

@@ -45,6 +45,7 @@ module fetx_writer
   output logic [CLIENTS*REGION_UNIT_BITS-1:0] region_size,
   output logic [CLIENTS*FILL_BITS-1:0]        region_fill,
   output logic [CLIENTS*PARTIAL_BITS-1:0]     region_partial,
+  output logic [CLIENTS*START_BASE_BITS-1:0]  region_start_base,
 
   output logic [BANKS-1:0]                    bank_wr_en,
   output logic [BANKS*BANK_ROW_BITS-1:0]      bank_wr_row,
@@ -66,6 +67,7 @@ module fetx_writer
   logic [REGION_UNIT_BITS-1:0] size [CLIENTS];
   logic [OFFSET_BITS-1:0]      tail [CLIENTS];
   logic [PARTIAL_BITS-1:0]     partial [CLIENTS];
+  logic [START_BASE_BITS-1:0]  start_base [CLIENTS];
   logic [FILL_BITS-1:0]        fill [CLIENTS];
   logic [FREE_BITS-1:0]        free_blocks [CLIENTS];
   logic [CLIENTS-1:0]          at_threshold;
@@ -369,6 +371,9 @@ module fetx_writer
     logic [FILL_BITS-1:0]    fill_sum;
     logic [PARTIAL_BITS-1:0] partial_wide;
     logic [PARTIAL_BITS-1:0] partial_sum;
+    logic [FILL_BITS-1:0]    fill_next;
+    logic [PARTIAL_BITS-1:0] partial_next;
+    logic [5:0]              fill_near;
     logic [CHANGE_BITS-1:0]  stage_term;
     logic [DELTA_BITS-1:0]   delta;
     logic [FREE_BITS-1:0]    fill_term;
@@ -388,6 +393,14 @@ module fetx_writer
     // blocks written since the last end, counted up to 16
     assign partial_wide = partial[c] + PARTIAL_BITS'(written);
     assign partial_sum = partial_wide > PARTIAL_BITS'(16) ? PARTIAL_BITS'(16) : partial_wide;
+
+    // The fill less the blocks of the frame whose end is not yet written,
+    // taken a cycle ahead from the next fill and count, keeps two subtracts
+    // out of the placement's decision loop. Fills above 47 put that frame's
+    // start beyond the reach of a decision, so they are clipped.
+    assign fill_next = flushed ? '0 : fill_sum;
+    assign partial_next = opened || flushed ? '0 : written != '0 ? (stage_closed ? PARTIAL_BITS'(stage_after) : partial_sum) : partial[c];
+    assign fill_near = fill_next > FILL_BITS'(47) ? 6'd47 : fill_next[5:0];
 
     // a flush returns the whole fill, including a word written in the same
     // cycle, which lands beyond the new tail and is dropped
@@ -418,6 +431,7 @@ module fetx_writer
         fill[c] <= '0;
         free_blocks[c] <= '0;
         partial[c] <= '0;
+        start_base[c] <= '0;
       end else begin
         if (opened) begin
           base[c] <= region_wr_base;
@@ -431,13 +445,11 @@ module fetx_writer
         else if (advanced)
           tail[c] <= new_tail;
 
-        fill[c] <= flushed ? '0 : fill_sum;
+        fill[c] <= fill_next;
 
         // seen by the read path together with the fill
-        if (opened || flushed)
-          partial[c] <= '0;
-        else if (written != '0)
-          partial[c] <= stage_closed ? PARTIAL_BITS'(stage_after) : partial_sum;
+        partial[c] <= partial_next;
+        start_base[c] <= {1'b0, fill_near} - {2'b0, partial_next};
         free_blocks[c] <= opened ? {1'b0, region_wr_size, UNIT_SHIFT'(0)} : free_sum;
       end
     end
@@ -460,6 +472,7 @@ module fetx_writer
     assign region_size[c*REGION_UNIT_BITS +: REGION_UNIT_BITS] = size[c];
     assign region_fill[c*FILL_BITS +: FILL_BITS] = fill[c];
     assign region_partial[c*PARTIAL_BITS +: PARTIAL_BITS] = partial[c];
+    assign region_start_base[c*START_BASE_BITS +: START_BASE_BITS] = start_base[c];
   end
 
 endmodule
