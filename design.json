@@ -87,15 +87,15 @@
   "plusargs": [
    "+test=workload +seed=1",
    "+test=idle +seed=1",
-   "+test=client400 +seed=1",
+   "+test=client400,framewait +seed=1",
    "+test=client200 +seed=1",
    "+test=mix300 +seed=1",
    "+test=load50 +seed=1",
    "+test=load80 +seed=1",
    "+test=short +seed=1",
    "+test=calswitch +seed=1",
-   "+test=region +seed=1",
-   "+test=lanes +seed=1",
+   "+test=region,damaged +seed=1",
+   "+test=lanes,lanejoin +seed=1",
    "+test=resets +seed=1"
   ],
   "timescale": "1ns/1ps"
