@@ -86,7 +86,7 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload +seed=1",
-   "+test=idle +seed=1",
+   "+test=idle,amphase +seed=1",
    "+test=client400,framewait +seed=1",
    "+test=client200 +seed=1",
    "+test=mix300 +seed=1",
@@ -96,7 +96,7 @@
    "+test=calswitch +seed=1",
    "+test=region,damaged +seed=1",
    "+test=lanes,lanejoin +seed=1",
-   "+test=resets +seed=1"
+   "+test=resets,lanequiet,fabflag +seed=1"
   ],
   "timescale": "1ns/1ps"
  },
