@@ -28,3 +28,21 @@ $(XCHECK_DIR)/files.f: $(XCHECK_CELLS)
 
 xcheck: $(XCHECK_DIR)/files.f
 	$(SIM_TOOL) sim -f $< --top $(XCHECK_TOP) $(XCHECK_OPTIONS)
+
+# the bench's fabflag test under a wrapper that reaches into the AHB slave, which the
+# sign-off bench may not do. it checks the timing of the core-in-reset flag and forces the
+# register split that a flag changing between fab_clk edges can cause
+FABFLAG_DIR ?= build/fabflag
+FABFLAG_FILES = tb/kit_cells.sv tb/fakeregfile_128x64.sv $(RTL_FILES) tb/fetx_tb_pkg.sv tb/fetx_tb.sv tb/fetx_fabflag_tb.sv
+
+.PHONY: fabflag
+
+fabflag:
+	@mkdir -p $(FABFLAG_DIR)
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --x-initial unique --x-assign unique --top-module fetx_fabflag_tb -Itb --Mdir $(FABFLAG_DIR) \
+	  -o fabflag $(FABFLAG_FILES) > $(FABFLAG_DIR)/build.log 2>&1 \
+	  || { tail -20 $(FABFLAG_DIR)/build.log; echo "FAIL: fabflag build, see $(FABFLAG_DIR)/build.log"; exit 1; }
+	$(FABFLAG_DIR)/fabflag +test=fabflag +seed=1 > $(FABFLAG_DIR)/run.log 2>&1; \
+	grep -E '^(ERROR|BENCH|INFO  fabflag)' $(FABFLAG_DIR)/run.log; \
+	grep -q '^BENCH PASS' $(FABFLAG_DIR)/run.log && ! grep -q '^BENCH FAIL' $(FABFLAG_DIR)/run.log
