@@ -217,7 +217,7 @@ model-test:
 bench:
 	signoff run signoff/fetx.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench -j $(NUM_THREADS)
 
-ci: model-test bench xcheck
+ci: model-test bench xcheck fabflag
 	$(MAKE) final gds check-floorplan early scan-ends-selftest lane-launch-selftest route-check-selftest route-check scan-shift equivalence
 
 clean:
