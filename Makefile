@@ -116,7 +116,7 @@ $(BUILD)/recover/fetx.odb: $(HASH_DIR)/recover.sha
 	$(PNR) -log $(@D)/recover.log flow/recover.tcl
 
 # the forwarded clocks are centred on their lanes' data after extraction, one corner and inverter class a
-# session, and the result is then timed in shift mode
+# session, pins still short of setup get a faster port buffer, and the result is then timed in shift mode
 $(BUILD)/final/fetx.odb: $(HASH_DIR)/final.sha
 	@mkdir -p $(@D)
 	$(PNR) -log $(@D)/final.log flow/final.tcl
@@ -129,6 +129,9 @@ $(BUILD)/final/fetx.odb: $(HASH_DIR)/final.sha
 	done; \
 	for pid in $$pids; do wait $$pid || exit 1; done
 	CENTRE_STEP=apply $(PNR) -log $(@D)/centre.log flow/lane_centre.tcl
+	CENTRE_STEP=trim CENTRE_CORNER=slow $(OPENROAD) -exit -no_splash -threads 4 flow/lane_centre.tcl > $(@D)/trim_slow.log 2>&1
+	CENTRE_STEP=trim CENTRE_CORNER=fast $(OPENROAD) -exit -no_splash -threads 4 flow/lane_centre.tcl > $(@D)/trim_fast.log 2>&1
+	CENTRE_STEP=trim_apply $(PNR) -log $(@D)/trim.log flow/lane_centre.tcl
 	$(PNR) -log $(@D)/shift_slack.log flow/shift_slack.tcl
 
 # the layout merged with the cells' own layouts by KLayout; the macros have no layout of their own

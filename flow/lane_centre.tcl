@@ -89,6 +89,131 @@ if {$step eq "measure"} {
   exit
 }
 
+# After centring, a pin that still misses the setup margin at SS gets its port buffer one class faster,
+# where the swap keeps both margins at both corners. The timer that signs off reads these pins up to a
+# picosecond below this one (route-12b: lane0_data[2] at +0.09 ps here, -0.58 ps there), hence the margin.
+# The slow session picks the pins and times each swap, and the fast session times the same swaps
+set trim_margin 1.0
+set faster {R L L SL}
+
+proc port_buffer {name} {
+  set port [[ord::get_db_block] findBTerm $name]
+  return [[[$port getNet] getFirstOutput] getInst]
+}
+
+proc port_slacks {name lane} {
+  set result {}
+  foreach delay {max min} {
+    set path [lindex [find_timing_paths -to [get_ports $name] -path_delay $delay] 0]
+    if {$path eq "" || [get_name [get_property $path endpoint_clock]] ne "lane${lane}_fwd"} {
+      error "lane trim: $name is not timed against lane${lane}_fwd"
+    }
+    lappend result [get_property $path slack]
+  }
+  return $result
+}
+
+if {$step eq "trim"} {
+  set corner $::env(CENTRE_CORNER)
+  read_cell_libraries [dict get {slow SS fast FF} $corner]
+  read_def $build_dir/final/fetx.def
+  set ::clock_tree_built 1
+  read_sdc constraints/fetx_func.sdc
+  read_spef $build_dir/final/fetx.spef
+
+  set candidates {}
+  if {$corner eq "slow"} {
+    foreach lane {0 1 2 3} {
+      foreach port [lane_ports $lane] {
+        set name [get_name $port]
+        lassign [port_slacks $name $lane] setup hold
+        if {$setup < $trim_margin} {
+          lappend candidates $lane $name
+        }
+      }
+    }
+  } else {
+    set stream [open $build_dir/final/trim_slow.txt]
+    while {[gets $stream line] >= 0} {
+      if {![regexp {^(\d) (\S+) } $line -> lane name]} {
+        error "lane trim: unparsed line '$line' in trim_slow.txt"
+      }
+      lappend candidates $lane $name
+    }
+    close $stream
+  }
+
+  set report [open $build_dir/final/trim_$corner.txt w]
+  foreach {lane name} $candidates {
+    set buffer [port_buffer $name]
+    set master [[$buffer getMaster] getName]
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> class]} {
+      error "lane trim: $name is driven by $master"
+    }
+    lassign [port_slacks $name $lane] setup hold
+    if {$class eq "SL"} {
+      puts $report [format "%d %s %s %s %.2f %.2f none" $lane $name [$buffer getName] $master $setup $hold]
+      continue
+    }
+    set_class $buffer [dict get $faster $class]
+    lassign [port_slacks $name $lane] setup_after hold_after
+    puts $report [format "%d %s %s %s %.2f %.2f %s %.2f %.2f" $lane $name [$buffer getName] $master $setup $hold \
+      [dict get $faster $class] $setup_after $hold_after]
+    puts [format "lane trim: %s %s, %s at %s: setup %.2f to %.2f ps, hold %.2f to %.2f ps" $name $master \
+      [dict get $faster $class] $corner $setup $setup_after $hold $hold_after]
+  }
+  close $report
+  exit
+}
+
+if {$step eq "trim_apply"} {
+  set corners {slow fast}
+  set ::clock_tree_built 1
+  source $flow_dir/setup.tcl
+  read_stage final
+  set_parasitics
+  read_spef $build_dir/final/fetx.spef
+  set judged {}
+  foreach corner {slow fast} {
+    set stream [open $build_dir/final/trim_$corner.txt]
+    while {[gets $stream line] >= 0} {
+      if {[regexp {^\d (\S+) (\S+) \S+ \S+ \S+ none$} $line -> name buffer]} {
+        dict set judged $name $corner {}
+      } elseif {[regexp {^\d (\S+) (\S+) \S+ \S+ \S+ (R|L|SL) (\S+) (\S+)$} $line -> name buffer class setup hold]} {
+        dict set judged $name $corner [list $buffer $class $setup $hold]
+      } else {
+        error "lane trim: unparsed line '$line' in trim_$corner.txt"
+      }
+    }
+    close $stream
+  }
+  set block [ord::get_db_block]
+  dict for {name result} $judged {
+    set slow [dict get $result slow]
+    if {![dict exists $result fast]} {
+      error "lane trim: $name has no fast corner timing"
+    }
+    set fast [dict get $result fast]
+    if {$slow eq "" || $fast eq ""} {
+      puts "lane trim: $name misses the setup margin at SS and has no faster port buffer"
+      continue
+    }
+    lassign $slow buffer class slow_setup slow_hold
+    lassign $fast - - fast_setup fast_hold
+    if {min($slow_setup, $slow_hold, $fast_setup, $fast_hold) < $trim_margin} {
+      puts [format "lane trim: %s kept, a %s buffer would leave setup %.2f / %.2f and hold %.2f / %.2f ps at SS / FF" \
+        $name $class $slow_setup $fast_setup $slow_hold $fast_hold]
+      continue
+    }
+    set_class [$block findInst $buffer] $class
+    puts [format "lane trim: %s port buffer %s to %s, setup %.2f / %.2f and hold %.2f / %.2f ps at SS / FF" \
+      $name $buffer $class $slow_setup $fast_setup $slow_hold $fast_hold]
+  }
+  write_stage final
+  write_reports final
+  exit
+}
+
 # each lane takes the class whose worst slack over both corners and both checks is largest
 set corners {slow fast}
 set ::clock_tree_built 1
