@@ -82,3 +82,33 @@ lane 0 (setup +0.1 ps on ``lane0_data[2]``, hold +1.8 ps on
 ``lane0_data[34]``). ``make clock-tree`` passes: the core tree reaches its
 35,615 sinks in 292.0 to 320.0 ps with 28.0 ps of skew, and the lane trees
 have 11.6 to 23.4 ps of skew at up to 289.1 ps.
+
+Lane pin trim
+-------------
+
+A partial sign-off of route-12b (crossings, slack, electrical and others)
+failed one item of 39:
+
+::
+
+   FAIL  slack  38 of 39 items passed
+   fail output_setup/func/SS: -0.00058 ns (at least 0),
+   g_lane[0].u_launch.data_out[2]$_DFF_P_/QN to lane0_data[2]; 1 of 575 endpoints miss
+
+The flow's own timer read +0.09 ps on that pin, 0.8 ps below any other pin,
+with 5.37 ps of hold. Its port buffer was an LVT ``BUFx4`` like every data
+pin's, and the centring, which moves a whole lane, could not help one pin.
+The final stage now times every lane pin at SS after centring, tries a port
+buffer one class faster on each pin below 1.0 ps of setup, times the same
+swaps at FF, and keeps those that leave 1.0 ps or more of setup and hold at
+both corners:
+
+::
+
+   lane trim: lane0_data[2] port buffer output4371 to SL, setup 6.24 / 23.29 and hold 1.18 / 7.15 ps at SS / FF
+   lane trim: lane2_data[67] kept, a SL buffer would leave setup 7.09 / 22.72 and hold 0.24 / 7.68 ps at SS / FF
+   lane trim: lane2_data[70] kept, a SL buffer would leave setup 7.04 / 22.68 and hold 0.29 / 7.70 ps at SS / FF
+   lane trim: lane2_data[72] kept, a SL buffer would leave setup 7.12 / 22.78 and hold 0.22 / 7.64 ps at SS / FF
+
+Route-12b's figures in the run table are those after the trim; the swap
+changes one cell in place, so no wire moved.

@@ -57,3 +57,5 @@ groute-11b,1c910ec*,groute,8,120049,not read,27.2,0.0,not read,54,not run,30685,
 groute-11c,1c910ec*,place,8,120049,not read,not run,not run,not run,not run,not run,not run,runs/groute-overflow.rst
 groute-11d,1c910ec*,groute,8,120049,not read,33.3,0.0,not read,265,not run,30456,runs/groute-overflow.rst
 groute-11e,1c910ec*,groute,8,120049,not read,36.9,0.0,not read,45,not run,30492,runs/groute-overflow.rst
+route-12a,5d45a38,final,8,123745,not read,-335.9,-8665.1,7.9,67,0,not read,runs/route-12.rst
+route-12b,ab8c4ad,final,8,126001,148521,15.0,0.0,10.8,1,0,31398,runs/route-12.rst
