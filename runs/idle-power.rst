@@ -293,6 +293,21 @@ bench runs, seed and window above.
      - 8.02 / 6.37 / 0.17, 14.56
      - 54.09 / 38.68 / 0.15, 92.92
      - 15.7%
+   * - route-12b
+     - SS
+     - 5.40 / 4.04 / 2.16, 11.60
+     - 35.16 / 23.91 / 1.85, 60.92
+     - 19.0%
+   * - route-12b
+     - TT
+     - 6.15 / 5.22 / 0.31, 11.68
+     - 41.77 / 30.65 / 0.26, 72.68
+     - 16.1%
+   * - route-12b
+     - FF
+     - 8.22 / 6.76 / 0.19, 15.18
+     - 55.12 / 39.22 / 0.17, 94.51
+     - 16.1%
 
 .. list-table:: Idle leakage at SS by threshold class, mW (cells, fill and decap included)
    :header-rows: 1
@@ -359,6 +374,15 @@ Route-11d differs from route-11c in the class of 21 cells of the ``scan_en``
 tree, and its netlist has the same instances and nets. ``make idle-power`` on
 it, with the activity files of route-11c's bench runs on its own layout and
 parasitics, reads the same figures at every corner to the shown digits.
+
+Route-12b is the layout of the design repairs (runs/route-12.rst), measured
+by ``make idle-power`` with new bench runs on its own netlist and parasitics.
+Its idle power at SS is 0.55 mW above route-11c's: the placement rises from
+0.79 to 1.05 mW (0.42 / 0.55 / 0.08), where the lane start permits count the
+positions written to each lane in every cycle and the frame-start wait
+compares its offsets, the walk from 1.07 to 1.19 mW, and leakage from 1.97 to
+2.16 mW with 2,700 more cells. The marker settings' copy and gap counter
+(``u_am_gap``) take 0.08 mW.
 
 The SS ratio stays above the limit. What acted on it, and what remains, is in
 runs/route-11.rst; the item stands in signoff/pending.
