@@ -20,8 +20,8 @@ from the frame-start wait, measured by synthesizing each change alone.
 
    func   slow   setup  core_clk         -335.9      -8665.1       107    final
    func   slow   setup  core_clk           -7.9        -56.5        11    cts
-   [INFO LPN-0116] The worst path runs from u_writer.fill[1][2] to
-   u_read_path.u_placement.known_end[7], with slack -21.032.
+   worst path after the repair at global routing: u_writer.fill[1][2] to
+   u_read_path.u_placement.known_end[7], slack -21.0 ps
    [INFO GRT-9038] Overflow: 67 tracks on 67 gcell edges
 
 The repair at global routing ended at -21 ps on a path from the writer's
