@@ -22,7 +22,7 @@ from the frame-start wait, measured by synthesizing each change alone.
    func   slow   setup  core_clk           -7.9        -56.5        11    cts
    worst path after the repair at global routing: u_writer.fill[1][2] to
    u_read_path.u_placement.known_end[7], slack -21.0 ps
-   [INFO GRT-9038] Overflow: 67 tracks on 67 gcell edges
+   global route: 67 tracks over on 67 gcell edges
 
 The repair at global routing ended at -21 ps on a path from the writer's
 fill through the frame-start offset (fill less the blocks being fetched,
