@@ -40,7 +40,7 @@ FABFLAG_FILES = tb/kit_cells.sv tb/fakeregfile_128x64.sv $(RTL_FILES) tb/fetx_tb
 fabflag:
 	@mkdir -p $(FABFLAG_DIR)
 	verilator --binary --timing -j $(NUM_THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	  --x-initial unique --x-assign unique --top-module fetx_fabflag_tb -Itb --Mdir $(FABFLAG_DIR) \
+	  --x-initial unique --x-assign unique -CFLAGS -O0 --top-module fetx_fabflag_tb -Itb --Mdir $(FABFLAG_DIR) \
 	  -o fabflag $(FABFLAG_FILES) > $(FABFLAG_DIR)/build.log 2>&1 \
 	  || { tail -20 $(FABFLAG_DIR)/build.log; echo "FAIL: fabflag build, see $(FABFLAG_DIR)/build.log"; exit 1; }
 	$(FABFLAG_DIR)/fabflag +test=fabflag +seed=1 > $(FABFLAG_DIR)/run.log 2>&1; \
