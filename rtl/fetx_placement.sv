@@ -167,6 +167,9 @@ module fetx_placement
   logic [INSTANCES-1:0]                     lane_open;
   logic [INSTANCES-1:0]                     reference;
   logic [INSTANCES-1:0][7:0]                done_count;
+  logic                                     lane_waiting;
+  logic [INSTANCES-1:0][LANE_FIFO_PTR_BITS-1:0] level_free;
+  logic [INSTANCES-1:0][7:0]                level_count;
   logic [INSTANCES-1:0][7:0]                lane_level;
   logic [INSTANCES-1:0]                     caught_up;
 
@@ -379,43 +382,51 @@ module fetx_placement
   end
 
   // A lane that joins running lanes may start reading only once its FIFO has
-  // caught up with theirs, because the walk writes every lane at one rate and
-  // a lane that starts low stays low. The level of a lane is its fill less the
-  // positions written to it since the restart, which takes out the phase of
-  // the walk between instances, and a lane not yet reading has a fixed level.
-  // The permit is given LANE_JOIN_LEAD blocks early, to cover the reads that
-  // the pointer synchronizers and the permit crossing still hide.
+  // caught up with every one of them, because the walk writes every lane at
+  // one rate and a lane that starts low stays low. The level of a lane is its
+  // fill less the positions written to it since the restart, which takes out
+  // the phase of the walk between instances, and a lane not yet reading has a
+  // fixed level. The permit is given LANE_JOIN_LEAD blocks early, to cover the
+  // reads that the pointer synchronizers and the permit crossing still hide.
   assign lane_open = lane_enable & lane_running;
   assign reference = lane_open & lane_permit;
+  assign lane_waiting = (lane_open & ~lane_permit) != '0;
 
+  // each count moves only in the cycles that write its instance
   always_ff @(posedge clk) begin
     for (int n = 0; n < INSTANCES; n++) begin
       if (reset || restart)
         done_count[n] <= '0;
-      else
+      else if (done_writes[n] != '0)
         done_count[n] <= done_count[n] + 8'(done_writes[n]);
     end
   end
 
-  always_comb begin
-    for (int n = 0; n < INSTANCES; n++)
-      lane_level[n] = 8'(LANE_FIFO_BLOCKS) - 8'(lane_free[n*LANE_FIFO_PTR_BITS +: LANE_FIFO_PTR_BITS]) - done_count[n];
-  end
-
+  // The levels are compared only while a lane waits for its permit, and the
+  // inputs are held at zero otherwise, so the compares stand still in idle.
   always_comb begin
     for (int n = 0; n < INSTANCES; n++) begin
-      caught_up[n] = 1'b0;
-      for (int m = 0; m < INSTANCES; m++)
-        caught_up[n] = caught_up[n] | (reference[m] && $signed(lane_level[m] - lane_level[n] - 8'(LANE_JOIN_LEAD)) <= 0);
+      level_free[n] = lane_waiting ? lane_free[n*LANE_FIFO_PTR_BITS +: LANE_FIFO_PTR_BITS] : '0;
+      level_count[n] = lane_waiting ? done_count[n] : '0;
+      lane_level[n] = 8'(LANE_FIFO_BLOCKS) - 8'(level_free[n]) - level_count[n];
     end
   end
 
-  // lanes that find no lane running start together on their fill alone
+  // with no lane running every waiting lane is caught up, so lanes enabled
+  // together start on their fill alone
+  always_comb begin
+    for (int n = 0; n < INSTANCES; n++) begin
+      caught_up[n] = 1'b1;
+      for (int m = 0; m < INSTANCES; m++)
+        caught_up[n] = caught_up[n] & !(reference[m] && $signed(lane_level[m] - lane_level[n] - 8'(LANE_JOIN_LEAD)) > 0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset)
       lane_permit <= '0;
     else
-      lane_permit <= lane_open & (lane_permit | caught_up | {INSTANCES{reference == '0}});
+      lane_permit <= lane_open & (lane_permit | caught_up);
   end
 
   // outcome of each position
