@@ -146,9 +146,10 @@ The rules that matter for integration are these:
   is discarded and counted as well, up to the client's next frame start.
 * ``mac_pause[c]`` stays high for a client whose region is smaller than 112
   blocks, so such a client carries no traffic from a MAC that obeys the rule.
-* ``mac_ready`` is low during the core reset, for at most one cycle after a
-  segment that yields more than eight blocks, and for at most one cycle after
-  each close of a damaged frame. It never stays low for lack of region space.
+* ``mac_ready`` is low during the core reset, and otherwise for at most one
+  cycle for each segment that yields more than eight blocks and for each close
+  of a damaged frame, not always the next cycle. It never stays low for lack
+  of region space.
 * A segment for a client number at or above ``CLIENTS`` is discarded and
   counted in ``DROP_OTHER``.
 

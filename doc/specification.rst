@@ -163,7 +163,9 @@ holds:
 * the last block written to its region ends a frame (T, I or E),
 * its region fill is at least 16 blocks,
 * its read-ahead queue holds eight blocks not yet decided and its region at
-  least eight more.
+  least eight more,
+* the frame's own end is already written and the refill of the block before
+  it is still in flight (see `Placement and the walk`_).
 
 While it waits, its slots carry I blocks and its decided pointer stays. This
 keeps a shallow region from starting a frame with only a few blocks written,
@@ -427,11 +429,10 @@ three ways:
 
 A frame whose end is not yet written therefore never starts before 16 of its
 blocks are written, even when the block before it is still in flight or is
-decided in the same group. A frame whose end is already written can start
-while the refill of the block before it is in flight, although none of the
-conditions in `Rate adaptation`_ holds. Such a frame cannot run dry, and a hold
-until the end flag lands would stall the walk more often than the lanes allow
-under partial load.
+decided in the same group. Counting an in-flight last block as mid-frame is
+safe for a frame whose end is already written, because such a frame cannot
+run dry, and a hold until the end flag lands would stall the walk more often
+than the lanes allow under partial load.
 Judging unwritten blocks by the read-out alone would send E blocks between
 frames to any client whose slots are closer than three cycles.
 
