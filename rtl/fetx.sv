@@ -399,7 +399,6 @@ module fetx
     logic                          rd_ready;
     logic [2*BLOCK_BITS-1:0]       rd_data;
     logic [3:0]                    rd_type;
-    logic [LANE_FIFO_PTR_BITS-1:0] rd_fill;
 
     fetx_lane_fifo u_fifo (
       .wr_clk        (core_root_clk),
@@ -415,8 +414,7 @@ module fetx
       .rd_ready      (rd_ready),
       .rd_valid      (rd_valid),
       .rd_data       (rd_data),
-      .rd_type       (rd_type),
-      .rd_fill       (rd_fill)
+      .rd_type       (rd_type)
     );
 
     fetx_lane_launch u_launch (
@@ -428,7 +426,6 @@ module fetx
       .fifo_ready    (rd_ready),
       .fifo_data     (rd_data),
       .fifo_type     (rd_type),
-      .fifo_fill     (rd_fill),
       .underrun_seen (lane_underrun_seen[n]),
       .lane_data     (lane_data_bus[n*LANE_BITS +: LANE_BITS]),
       .lane_valid    (lane_valid_bus[n]),

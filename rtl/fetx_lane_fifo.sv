@@ -14,8 +14,7 @@ module fetx_lane_fifo
   input  logic                             rd_ready,
   output logic                             rd_valid,
   output logic [2*BLOCK_BITS-1:0]          rd_data,
-  output logic [3:0]                       rd_type,
-  output logic [LANE_FIFO_PTR_BITS-1:0]    rd_fill
+  output logic [3:0]                       rd_type
 );
 
   // entry pointers count pairs of blocks and carry one wrap bit
@@ -312,7 +311,6 @@ module fetx_lane_fifo
   assign rd_entries = wr_seen - rd_pointer;
   assign rd_valid = rd_running && !rd_clear && rd_entries != '0;
   assign rd_pop = rd_valid && rd_ready;
-  assign rd_fill = rd_running && !rd_clear ? {rd_entries, 1'b0} : '0;
   assign rd_index = rd_pointer[ENTRY_BITS-2:0];
 
   assign rd_data = {payload[{rd_index, 1'b1}], payload[{rd_index, 1'b0}]};

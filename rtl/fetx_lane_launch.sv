@@ -9,7 +9,6 @@ module fetx_lane_launch
   output logic                          fifo_ready,
   input  logic [2*BLOCK_BITS-1:0]       fifo_data,
   input  logic [3:0]                    fifo_type,
-  input  logic [LANE_FIFO_PTR_BITS-1:0] fifo_fill,
   output logic                          underrun_seen,
   output logic [LANE_BITS-1:0]          lane_data,
   output logic                          lane_valid,
@@ -60,7 +59,7 @@ module fetx_lane_launch
       valid_out <= 1'b0;
       data_out <= '0;
     end else begin
-      if (permit_seen && fifo_fill >= LANE_FIFO_PTR_BITS'(LANE_START_FILL)) begin
+      if (permit_seen) begin
         started <= 1'b1;
       end
       if (!gap && started && !fifo_valid) begin
