@@ -209,6 +209,23 @@ places these gates, each a ``fetx_clock_gate``:
      - core root, ungated branch
      - a register read is taken, or its first stage is under way
      - the two stages of the core register read pipeline
+   * - ``u_regs.u_counters.u_event_gate``
+     - core root, ungated branch
+     - a counter event arrives, or the capture registers hold one
+     - the counters' event capture registers (valid flags, client numbers,
+       frame counts)
+   * - ``u_read_path.u_placement.u_flag_gate``
+     - core root, ungated branch
+     - a block or overhead flag is set in stage 1, 2, 3 or 4 of the placement
+     - the block and overhead flags of stages 2, 3 and 4
+   * - ``u_am_gap.u_held_gate``
+     - core root, ungated branch
+     - the phy side's fetch request, synchronized
+     - the held copy of ``AM_PERIOD`` and ``AM_LENGTH``
+   * - ``u_am_gap.u_setting_gate``
+     - PHY root
+     - the phy reset alone
+     - the marker settings in use on the phy side
 
 The pointers and handshake flops of each lane FIFO stay on the ungated
 branch. So do the threshold flags of the writer, because ``DELETE_THRESHOLD``
@@ -217,10 +234,16 @@ write, which fall in the cycle after the request. In the core registers the
 request and response state stay ungated as well, since they change in cycles
 without a write. In idle the payload is written only for overhead blocks and
 zero only where an idle or error block replaces one, every other block
-rewrites the idle code already stored,
-no client has a fill and the registers are neither written nor read, so these gates stay
-shut nearly every cycle and their subtrees, with the gates that synthesis
-infers below them, stop toggling.
+rewrites the idle code already stored, no client has a fill, no counter event
+occurs, the placement flags are set only for overhead blocks, the marker
+settings are not fetched and the registers are neither written nor read. These
+gates therefore stay shut nearly every cycle, and their subtrees, with the
+gates that synthesis infers below them, stop toggling.
+
+The last four gates are placed in the RTL because synthesis left the same
+registers ungated when they had only a register enable: the held marker
+settings of route-12b, and the event and flag registers in a trial synthesis
+with enables that load them only while they or their inputs are nonzero.
 
 The enables are same-cycle enables. Each is computed in the cycle before the
 edge that writes, and the gate passes that very edge, so waking costs no cycle

@@ -391,6 +391,7 @@ module fetx
     .core_length (am_length),
     .clk         (phy_root_clk),
     .reset       (phy_reset),
+    .scan_en     (scan_en),
     .gap         (am_gap)
   );
 

@@ -8,6 +8,7 @@ module fetx_am_gap
   input  logic [7:0]  core_length,
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   output logic        gap
 );
 
@@ -17,6 +18,7 @@ module fetx_am_gap
   logic        ready;
   logic [17:0] held_period;
   logic [7:0]  held_length;
+  logic        held_clk;
 
   // settings fetch, phy side
   logic        fetch;
@@ -24,6 +26,7 @@ module fetx_am_gap
   logic        core_reset_seen;
   logic [17:0] am_period;
   logic [7:0]  am_length;
+  logic        setting_clk;
 
   // gap counter
   logic [17:0] count;
@@ -52,7 +55,15 @@ module fetx_am_gap
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // both copies of the settings are clocked only around a fetch
+  fetx_clock_gate u_held_gate (
+    .clk       (core_clk),
+    .enable    (fetch_seen || core_reset),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     if (!core_reset && fetch_seen && !loaded) begin
       held_period <= core_period;
       held_length <= core_length;
@@ -67,9 +78,19 @@ module fetx_am_gap
     .q   ({ready_seen, core_reset_seen})
   );
 
-  // the core registers hold their reset values while the core is in reset
+  fetx_clock_gate u_setting_gate (
+    .clk       (clk),
+    .enable    (reset),
+    .scan_en   (scan_en),
+    .gated_clk (setting_clk)
+  );
+
   always_ff @(posedge clk) begin
     fetch <= reset && !ready_seen;
+  end
+
+  // the core registers hold their reset values while the core is in reset
+  always_ff @(posedge setting_clk) begin
     if (reset && core_reset_seen) begin
       am_period <= AM_PERIOD_RESET;
       am_length <= AM_LENGTH_RESET;

@@ -4,6 +4,7 @@ module fetx_counters
   input  logic                              core_clk,
   input  logic                              cnt_clk,
   input  logic                              reset,
+  input  logic                              scan_en,
 
   input  logic                              drop_valid,
   input  logic [CLIENT_BITS-1:0]            drop_client,
@@ -39,8 +40,23 @@ module fetx_counters
   logic [WALK_WIDTH-1:0]             event_underrun_valid;
   logic [WALK_WIDTH*CLIENT_BITS-1:0] event_underrun_client;
   logic                              event_any;
+  logic                              event_next;
+  logic                              event_load;
+  logic                              event_clk;
 
-  always_ff @(posedge core_clk) begin
+  // The capture registers are all zero between events, so their clock runs
+  // only for an event or the cycle after it, which keeps them still in idle.
+  assign event_next = drop_valid || drop_other || frame_valid || |out_valid || |underrun_valid;
+  assign event_load = reset || event_next || event_any;
+
+  fetx_clock_gate u_event_gate (
+    .clk       (core_clk),
+    .enable    (event_load),
+    .scan_en   (scan_en),
+    .gated_clk (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
     if (reset) begin
       event_drop_valid <= 1'b0;
       event_drop_other <= 1'b0;
@@ -59,7 +75,7 @@ module fetx_counters
   // A client number is taken only with its event and is zero otherwise. The
   // walk presents the client of every slot in idle too, and the compares
   // below would follow it every cycle.
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge event_clk) begin
     event_drop_client <= drop_valid ? drop_client : '0;
     event_frame_client <= frame_valid ? frame_client : '0;
     event_frame_count <= frame_valid ? frame_count : '0;

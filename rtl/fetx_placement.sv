@@ -200,6 +200,8 @@ module fetx_placement
   logic [CLIENT_BITS-1:0]                   flush_applied;
 
   // pipeline, stage n holds the group decided n cycles ago
+  logic                                     flags_moving;
+  logic                                     flag_clk;
   logic                                     stage1_valid;
   logic [WALK_WIDTH-1:0]                    stage1_block;
   logic [WALK_WIDTH-1:0]                    stage1_overhead;
@@ -759,17 +761,42 @@ module fetx_placement
     end
   end
 
-  // stage 2
-  always_ff @(posedge clk) begin
+  // The block and overhead flags of stages 2 to 4 are zero in idle, so
+  // their clock runs only while one of them or of stage 1 is set.
+  assign flags_moving = |{stage1_block, stage1_overhead, stage2_block, stage2_overhead, stage3_block, stage3_overhead,
+                          emit_block, emit_overhead};
+
+  fetx_clock_gate u_flag_gate (
+    .clk       (clk),
+    .enable    (flags_moving || reset),
+    .scan_en   (scan_en),
+    .gated_clk (flag_clk)
+  );
+
+  always_ff @(posedge flag_clk) begin
     if (reset) begin
-      stage2_valid <= 1'b0;
       stage2_block <= '0;
       stage2_overhead <= '0;
+      stage3_block <= '0;
+      stage3_overhead <= '0;
+      emit_block <= '0;
+      emit_overhead <= '0;
     end else begin
-      stage2_valid <= stage1_valid;
       stage2_block <= stage1_block;
       stage2_overhead <= stage1_overhead;
+      stage3_block <= stage2_block;
+      stage3_overhead <= stage2_overhead;
+      emit_block <= stage3_block;
+      emit_overhead <= stage3_overhead;
     end
+  end
+
+  // stage 2
+  always_ff @(posedge clk) begin
+    if (reset)
+      stage2_valid <= 1'b0;
+    else
+      stage2_valid <= stage1_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -791,15 +818,10 @@ module fetx_placement
   // flags get their own copy of the selects, which keeps them off the wide
   // data fanout
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset)
       stage3_valid <= 1'b0;
-      stage3_block <= '0;
-      stage3_overhead <= '0;
-    end else begin
+    else
       stage3_valid <= stage2_valid;
-      stage3_block <= stage2_block;
-      stage3_overhead <= stage2_overhead;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -830,13 +852,9 @@ module fetx_placement
   always_ff @(posedge clk) begin
     if (reset) begin
       emit_valid <= 1'b0;
-      emit_block <= '0;
-      emit_overhead <= '0;
       stage5_valid <= 1'b0;
     end else begin
       emit_valid <= stage3_valid;
-      emit_block <= stage3_block;
-      emit_overhead <= stage3_overhead;
       stage5_valid <= emit_valid;
     end
   end

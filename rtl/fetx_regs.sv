@@ -190,6 +190,7 @@ module fetx_regs
     .core_clk        (core_clk),
     .cnt_clk         (cnt_clk),
     .reset           (core_reset),
+    .scan_en         (scan_en),
     .drop_valid      (drop_valid),
     .drop_client     (drop_client),
     .drop_other      (drop_other),
