@@ -299,7 +299,7 @@ Register map
      - 0x0F
      - bits 3:0: lane FIFO not running, set while the lane is disabled or its
        FIFO's clear handshake has not ended. It clears about 20 ns after the
-       enable, before the lane reads its first entry at ``LANE_START_FILL``.
+       enable, before the lane reads its first entry on its start permit.
        Bits 7:4: lane underrun seen since the lane last left reset
    * - 0x100 + 4\ *s*
      - ``CAL_A[s]``, *s* = 0..79
@@ -418,12 +418,13 @@ Requests that meet
        one edge
    * - ``LANE_ENABLE`` change
      - an enabled lane's FIFO leaves reset and the lane sends fill blocks
-       until its FIFO holds ``LANE_START_FILL`` blocks and its start is
-       permitted. Lanes that find no lane running are permitted as soon as
-       their FIFO runs. If other lanes run, the new lane joins them without
-       stopping the walk and is permitted once its level is within
-       ``LANE_JOIN_LEAD`` blocks of theirs (see the specification, Placement
-       and the walk), so it sends fill blocks for longer. Client blocks in its
+       until its start permit has crossed. Lanes that find no lane with a
+       permit are permitted once their FIFO holds ``LANE_START_FILL``
+       blocks. If other lanes run, the new lane joins them without stopping
+       the walk and is permitted once its level is at most
+       ``LANE_JOIN_LEAD`` blocks below the level of every running lane with
+       a permit (see the specification, Placement and the walk), so it sends
+       fill blocks for longer. Client blocks in its
        slots are dropped until its FIFO runs (``LANE_STATUS`` bit *n* clear).
        From then on they are kept and sent, in slot order, once the lane
        reads. A disabled lane holds valid low, and its forwarded clock stops
@@ -462,8 +463,9 @@ port is sampled high.
        phase taken after that edge reaches the core
    * - lanes
      - after the phy reset, each enabled lane sends fill blocks until its FIFO
-       holds ``LANE_START_FILL`` blocks. After the core reset every lane is
-       disabled until ``LANE_ENABLE`` is written
+       holds ``LANE_START_FILL`` blocks and its start permit has crossed.
+       After the core reset every lane is disabled until ``LANE_ENABLE`` is
+       written
 
 A core reset alone stops the walk and resets the lane FIFOs. Because it also
 clears ``LANE_ENABLE``, every lane goes quiet (valid low, forwarded clock

@@ -503,30 +503,40 @@ more. Without long gaps the lowest fill is 64 less the 38 blocks estimated
 above, 26 blocks.
 
 These 15 blocks hold for lanes at one level. The level of a lane is its fill
-less the positions written to it (see the specification, Placement and the
-walk). The levels of reading lanes keep
+less the positions written to it and less ``WALK_PHASE_BLOCKS`` = 5 blocks for
+each instance before it in walk order (see the specification, Placement and
+the walk). The walk passes one instance in a quarter of its round of 10 lane
+cycles, in which every lane reads 5 blocks, so lanes that start on the same
+fill after the same writes differ by 5 blocks for each instance between them
+in fill less positions, and have one level. The levels of reading lanes keep
 their differences, and the walk holds on the highest. A lane that started
-reading *d* blocks below the others therefore keeps a lowest fill of
-15 - *d*, and a lane that started *d* blocks above them lowers theirs by *d*.
-A joining lane that starts at ``LANE_START_FILL`` while the others are full
-has *d* = 40 and runs dry after long gaps.
+reading *d* blocks below the highest therefore keeps a lowest fill of
+15 - *d*. A joining lane that starts at ``LANE_START_FILL`` while the others
+are full has *d* = 40 and runs dry after long gaps.
 
 A joining lane starts on its permit instead. The permit is set in the first
-core cycle in which the level of the running lane, as the write side sees it,
-is at most ``LANE_JOIN_LEAD`` = 8 blocks above the joining lane's. That level
-falls by at most one entry (2 blocks) a core cycle, so it is then 7 or 8
-blocks above. It still counts the reads of the last 5 core cycles (at most
-3 entries, 6 blocks), and the running lane reads 3 more entries (6 blocks)
-while the permit crosses its synchronizer and the launch starts, which adds up
-to 14 blocks with the margin of one lane edge in each crossing. Inside a gap
-both are 0. At its first read the joining lane is therefore between 8 blocks
-below and 7 blocks above the running lane, and the lowest fill of any lane is
-at least 15 - 8 = 7 blocks.
+core cycle in which the level of every running lane with a permit, as the
+write side sees it, is at most ``LANE_JOIN_LEAD`` = 15 blocks above the
+joining lane's, which the highest of them decides. That level falls by at
+most one entry (2 blocks) a core cycle, so it is then 14 or 15 blocks above.
+It still counts the reads of the last 5 core cycles (at most 3 entries,
+6 blocks), and the running lanes read 3 more entries (6 blocks) while the
+permit crosses its synchronizer and the launch starts, which adds up to
+14 blocks with the margin of one lane edge in each crossing. Inside a gap both
+are 0. At its first read the joining lane is therefore between 15 blocks below
+the highest lane and level with it.
 
-This bound covers a lane that joins lanes at one level. The permit compares
-with the lowest running lane, so a second lane that joins while an earlier
-joined lane still runs 8 blocks low can start up to 16 blocks below the
-highest lane, where the bound no longer holds.
+No join raises the highest level, and a disable only takes a lane away, so
+every reading lane stays at most 15 blocks below the highest, whatever the
+order and timing of joins and disables. The lowest fill of any lane after the
+worst long gap is therefore at least 15 - 15 = 0 blocks, and no lane runs dry.
+A smaller lead would let a lane that joins while the others read through the
+whole crossing start above the highest, and joins in turn could then raise
+the highest step by step. For the same reason the launch starts on the permit
+alone: a joining lane whose positions of the round have not yet been written
+would otherwise wait for ``LANE_START_FILL`` blocks while the others read, and
+start above its level. Lanes enabled together are permitted on their own fill
+of ``LANE_START_FILL`` blocks, which puts them at one level.
 
 Pipeline depths
 ---------------

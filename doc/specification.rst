@@ -52,10 +52,14 @@ Parameters and sizes
      - blocks in each lane FIFO
    * - ``LANE_START_FILL``
      - 24
-     - lane FIFO fill at which a lane starts reading
+     - lane FIFO fill at which lanes enabled together are permitted to start
    * - ``LANE_JOIN_LEAD``
-     - 8 blocks
-     - level below the running lanes at which a joining lane may start
+     - 15 blocks
+     - level below the highest running lane at which a joining lane is
+       permitted to start
+   * - ``WALK_PHASE_BLOCKS``
+     - 5 blocks
+     - blocks each lane reads while the walk passes one instance
    * - ``PAUSE_REACTION``
      - 4 core cycles
      - reaction time of the MAC to ``mac_pause``
@@ -452,22 +456,29 @@ from instance 0 with a new overhead multiframe and the calendar named by
 stopping the walk, so the other instances are not disturbed. With every lane
 disabled the walk runs and drops every write.
 
-A lane starts reading only with a start permit, so that a lane that joins
+A lane starts reading on its start permit, so that a lane that joins
 running lanes starts at their level. The walk writes every lane at one rate,
 and a lane that started lower would stay lower and run dry after long marker
 gaps. For each instance the walk counts the positions that reach the lane
 FIFO write stage after its restart, whether the lane takes them or not. The
-level of a lane is its fill as the write side sees it (64 less the free count)
-less that count. It removes the walk's phase between instances and changes
-only with the lane's reads, so the levels of lanes that read keep their
+level of lane *n* is its fill as the write side sees it (64 less the free
+count), less that count, less *n* x ``WALK_PHASE_BLOCKS``. The count removes
+the walk's phase between instances, and the last term the blocks that a lane
+reads while the walk passes the instances before it, so lanes that start on
+the same fill after the same writes have one level. The level changes only
+with the lane's reads, so the levels of lanes that read keep their
 differences, and the level of a lane not yet reading stays fixed while the
-others fall. The permit of an enabled lane whose FIFO runs is set:
+others fall.
 
-* in the cycle after its FIFO runs, if no other enabled lane with a running
-  FIFO has its permit (lanes enabled together start on ``LANE_START_FILL``
-  alone),
+A lane counts as enabled together with the others when no enabled lane with a
+running FIFO had its permit in the last cycle before its own FIFO ran. The
+permit of an enabled lane whose FIFO runs is set:
+
+* for a lane enabled together with the others, or while no other such lane
+  has its permit, once its fill as the write side sees it reaches
+  ``LANE_START_FILL``,
 * otherwise once its level is at most ``LANE_JOIN_LEAD`` blocks below the
-  level of at least one such lane.
+  level of every enabled lane with a running FIFO and a permit.
 
 The permit clears when the lane is disabled or its FIFO leaves the running
 state. While a joining lane waits for its permit the walk writes it like the
@@ -611,8 +622,7 @@ use is the last one taken before the release. The integration notes
 A lane that leaves reset sends fill blocks (two E blocks a cycle, valid high
 outside gaps). Its start permit (see `Placement and the walk`_) reaches the
 lane through a synchronizer. From the cycle after the synchronized permit is
-high and its FIFO holds ``LANE_START_FILL`` blocks, the lane reads one entry
-each lane cycle outside gaps. A lane that then finds
+high, the lane reads one entry each lane cycle outside gaps. A lane that then finds
 its FIFO empty sends fill blocks for that cycle and sets its underrun flag
 (``LANE_STATUS``). The flag clears when the lane is reset, which includes a
 disable.
