@@ -205,6 +205,16 @@ proc recover_round {cells guard} {
       incr taken
     }
   }
+  # a path that slows with no swapped cell on it or on its nets gives nothing to take back one by
+  # one, so the whole round is taken back
+  if {[worst_slack] < $slack_floor - 0.01} {
+    puts [format "recover: guard %3d ps left %.2f ps, round taken back" $guard [worst_slack]]
+    dict for {inst class} $swapped {
+      swap_class $inst $class
+    }
+    incr taken [dict size $swapped]
+    set swapped {}
+  }
   if {[worst_slack] < $slack_floor - 0.01} {
     error "recover: worst setup slack [worst_slack] ps under [format %.1f $slack_floor] ps after a round"
   }
