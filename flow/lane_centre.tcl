@@ -90,11 +90,12 @@ if {$step eq "measure"} {
 }
 
 # After centring, a pin that still misses the setup margin at SS gets its port buffer one class faster,
-# where the swap keeps both margins at both corners. The timer that signs off reads these pins up to a
+# and one that misses the hold margin one class slower, where the swap keeps both margins at both corners. The timer that signs off reads these pins up to a
 # picosecond below this one (route-12b: lane0_data[2] at +0.09 ps here, -0.58 ps there), hence the margin.
 # The slow session picks the pins and times each swap, and the fast session times the same swaps
 set trim_margin 1.0
 set faster {R L L SL}
+set slower {SL L L R}
 
 proc port_buffer {name} {
   set port [[ord::get_db_block] findBTerm $name]
@@ -121,46 +122,57 @@ if {$step eq "trim"} {
   read_sdc constraints/fetx_func.sdc
   read_spef $build_dir/final/fetx.spef
 
+  # a pin short of setup takes a faster buffer, one short of hold a slower one
   set candidates {}
   if {$corner eq "slow"} {
     foreach lane {0 1 2 3} {
       foreach port [lane_ports $lane] {
         set name [get_name $port]
         lassign [port_slacks $name $lane] setup hold
-        if {$setup < $trim_margin} {
-          lappend candidates $lane $name
+        if {$setup < $trim_margin && $hold < $trim_margin} {
+          lappend candidates $lane $name none
+        } elseif {$setup < $trim_margin} {
+          lappend candidates $lane $name faster
+        } elseif {$hold < $trim_margin} {
+          lappend candidates $lane $name slower
         }
       }
     }
   } else {
     set stream [open $build_dir/final/trim_slow.txt]
     while {[gets $stream line] >= 0} {
-      if {![regexp {^(\d) (\S+) } $line -> lane name]} {
+      if {![regexp {^(\d) (\S+) \S+ \S+ \S+ \S+ (R|L|SL|none)} $line -> lane name target]} {
         error "lane trim: unparsed line '$line' in trim_slow.txt"
       }
-      lappend candidates $lane $name
+      lappend candidates $lane $name $target
     }
     close $stream
   }
 
   set report [open $build_dir/final/trim_$corner.txt w]
-  foreach {lane name} $candidates {
+  foreach {lane name way} $candidates {
     set buffer [port_buffer $name]
     set master [[$buffer getMaster] getName]
     if {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> class]} {
       error "lane trim: $name is driven by $master"
     }
     lassign [port_slacks $name $lane] setup hold
-    if {$class eq "SL"} {
+    set target $way
+    if {$way eq "faster"} {
+      set target [dict get $faster $class]
+    } elseif {$way eq "slower"} {
+      set target [expr {$class eq "R" ? "none" : [dict get $slower $class]}]
+    }
+    if {$target eq "none" || $target eq $class} {
       puts $report [format "%d %s %s %s %.2f %.2f none" $lane $name [$buffer getName] $master $setup $hold]
       continue
     }
-    set_class $buffer [dict get $faster $class]
+    set_class $buffer $target
     lassign [port_slacks $name $lane] setup_after hold_after
     puts $report [format "%d %s %s %s %.2f %.2f %s %.2f %.2f" $lane $name [$buffer getName] $master $setup $hold \
-      [dict get $faster $class] $setup_after $hold_after]
+      $target $setup_after $hold_after]
     puts [format "lane trim: %s %s, %s at %s: setup %.2f to %.2f ps, hold %.2f to %.2f ps" $name $master \
-      [dict get $faster $class] $corner $setup $setup_after $hold $hold_after]
+      $target $corner $setup $setup_after $hold $hold_after]
   }
   close $report
   exit
@@ -195,7 +207,7 @@ if {$step eq "trim_apply"} {
     }
     set fast [dict get $result fast]
     if {$slow eq "" || $fast eq ""} {
-      puts "lane trim: $name misses the setup margin at SS and has no faster port buffer"
+      puts "lane trim: $name misses a margin at SS and no other class of port buffer is tried"
       continue
     }
     lassign $slow buffer class slow_setup slow_hold
