@@ -2,7 +2,6 @@
 # the bound is the tree's own, and routing added about 26 ps to it on the core tree. at a slew
 # bound of 55 ps a trunk buffer of route-11b drove 47 fF at 75 ps of slew, and the core tree's
 # insertion reached 381.9 ps at SS; at 45 ps it was 352.4 ps.
-# the builder keeps about 49 ps back for what legalizing and routing add (CTS-0911), which took up
-# the whole of a 20 ps bound: on route-13a's placement it then padded the core tree to 2,872
-# buffers, against 1,804 at 40 ps, which leaves the 60 ps limit 40 ps less the 26 ps of routing
-set tool_cts_options {-max_skew 40 -max_slew 45}
+# a bound of 40 ps built a core tree of 1,804 buffers on route-13b against 2,872 at 20 ps, but
+# its layout left lane 3 at -2.8 ps of hold at SS, which no class of port buffer mends
+set tool_cts_options {-max_skew 20 -max_slew 45}
