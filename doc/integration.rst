@@ -125,10 +125,12 @@ and valid of a lane change on the falling edge of the forwarded clock, and the
 block is built to hold them at least 600 ps before and after each rising edge
 at both SS and FF, with the derates and uncertainty of the constraints. The
 worst pins of each lane, read by ``make pin-timing`` on the final layout, are
-in the README's table and in the pin-timing record. The window moves by a few
-picoseconds from one layout to the next, so the flow centres each lane's
-forwarded clock after extraction (see the clocking document, Launch cells),
-and at SS the window is then met by 1.4 ps or more (route-11c). The
+in the table of targets of the Lantana-FETX overview (Targets and results)
+and in the pin-timing record. The window moves by a few picoseconds from one
+layout to the next, so the flow centres each lane's forwarded clock after
+extraction (see the clocking document, Launch cells) and then gives a pin
+below 1 ps of setup or hold margin a faster or slower port buffer where both
+corners allow it. The
 chip's routing of each lane must keep data, valid and clock matched to within
 the margin that the PHY allows beyond the 600 ps.
 
@@ -486,6 +488,8 @@ Known limits
 * Timing into and out of ``fakeregfile_128x64`` rests on its typical-only
   model with a derate, so figures on those paths and the static drop are
   estimates.
-* The lane window at SS is met by 1.4 ps on lane 2 (see Lane window).
-* The idle power ratio is 18.5% of full load at SS, above the 18% limit,
-  and 15.6% at TT and 15.7% at FF (route-11c).
+* The lane window at SS is met by a few picoseconds at most on each lane
+  (see Lane window), and the idle power ratio at SS lies near its 18% limit.
+  Their figures for the current layout are in the table of targets of the
+  Lantana-FETX overview (Targets and results), which also says whether the
+  idle limit is met.

@@ -384,6 +384,50 @@ compares its offsets, the walk from 1.07 to 1.19 mW, and leakage from 1.97 to
 2.16 mW with 2,700 more cells. The marker settings' copy and gap counter
 (``u_am_gap``) take 0.08 mW.
 
-The SS ratio stays above the limit. What acted on it, and what remains, is in
-runs/route-11.rst; the item stands in signoff/pending.
+Route-13
+--------
+
+Commit c730082 gates four groups of registers that stand still in idle: the
+counters' event capture, the block and overhead flags of placement stages 2
+to 4, and the held and in-use marker settings. The lane start permits'
+level compares take zero inputs while no lane waits, and each
+written-position count loads only in cycles that write its instance. On
+route-13a (runs/route-13.rst) the gated registers took almost nothing in
+idle: the counters' registers 0.05 mW at SS against 0.16 mW on route-12b,
+the marker settings' copy and gap counter 0.02 mW against 0.08 mW, the gated
+flags under 0.01 mW. The written-position counts got no gate from synthesis
+and still took 0.05 mW.
+
+The ratio rose all the same, because the tree builder built a larger core
+tree on the new placement:
+
+.. list-table:: Standard cells at SS, mW
+   :header-rows: 1
+
+   * - Run
+     - Idle (leakage)
+     - Full load
+     - Ratio
+     - Ungated core tree, idle
+   * - route-12b
+     - 11.60 (2.16)
+     - 60.92
+     - 19.0%
+     - 2.71 (308 cells)
+   * - route-13a
+     - 12.74 (2.63)
+     - 63.75
+     - 20.0%
+     - 3.57 (578 cells)
+
+At TT route-13a reads 16.5% (12.42 of 75.12 mW) and at FF 16.6% (16.16 of
+97.62 mW). Its leakage rose with the tree: the gated trees of the refill and
+encoder branches, all SLVT, leaked 0.36 mW while shut, and the recovery left
+13,766 SLVT cells against about 9,400 on route-12b. Route-13b, built
+at a skew bound of 40 ps, had 1,804 core clock buffers, 268 of them on the
+ungated branch; its idle power was not measured, since its lane window
+failed and its power run was stopped to leave memory to the whole sign-off
+of route-13c, the layout of this tree, which has route-13a's cells and trees.
+
+The SS ratio stays above the limit; the item stands in signoff/pending.
 

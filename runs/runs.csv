@@ -59,3 +59,6 @@ groute-11d,1c910ec*,groute,8,120049,not read,33.3,0.0,not read,265,not run,30456
 groute-11e,1c910ec*,groute,8,120049,not read,36.9,0.0,not read,45,not run,30492,runs/groute-overflow.rst
 route-12a,5d45a38,final,8,123745,not read,-335.9,-8665.1,7.9,67,0,not read,runs/route-12.rst
 route-12b,ab8c4ad,final,8,126001,148521,15.0,0.0,10.8,1,0,31398,runs/route-12.rst
+route-13a,c730082,final,8,127896,151249,15.0,0.0,8.6,16,0,31538,runs/route-13.rst
+route-13b,48951bd,final,8,127896,152883,15.0,0.0,9.2,13,0,31262,runs/route-13.rst
+route-13c,f6c9f62,final,8,127896,151249,15.0,0.0,8.6,16,0,31538,runs/route-13.rst
