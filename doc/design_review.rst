@@ -183,10 +183,12 @@ SS (C13) is open, so release 1.1 is not signed off.
        their next marker gap.
      - serious
      - One gap counter on the ungated ``phy_tx_clk`` serves all lanes. A newly
-       enabled lane reads only from a start fill of 24 blocks and sends fill
-       blocks until then. It joins the running lanes, and the walk drops its
-       writes until its FIFO runs.
-     - ``+test=lanes``
+       enabled lane reads only on a start permit and sends fill blocks until
+       then: lanes enabled together are permitted at a fill of 24 blocks, and
+       a lane that joins running lanes once its level is within 15 blocks
+       below every one of them. The walk drops its writes until its FIFO
+       runs.
+     - ``+test=lanes``, ``lanejoin``, ``joinchain``
      - pass
    * - C5
      - The bounds-write emptiness test (head equal to tail) accepted a full
