@@ -682,7 +682,11 @@ the region shadow only in cycles that complete a bounds write, and the two
 stages of the register read pipeline only in the two cycles of a read. The
 counters take an event's client number only with the event and zero
 otherwise, so their client compares stay still while the walk passes idle
-slots. For the same reason a walk position without a payload block presents
+slots, and their event registers are clocked only for an event and the cycle
+after it. The block and overhead flags of placement stages 2 to 4 are
+clocked only while one of them or of stage 1 is set, the held and in-use
+marker settings only around a settings fetch, and the lane start permits
+compare levels only while a lane waits for its permit. For the same reason a walk position without a payload block presents
 zero to the select crossbar, and the first select of the read-ahead queues
 passes an entry only for a position that loads. The enables
 act in the cycle they are computed, so a gated register is written at the same
