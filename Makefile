@@ -115,8 +115,9 @@ $(BUILD)/recover/fetx.odb: $(HASH_DIR)/recover.sha
 	@mkdir -p $(@D)
 	$(PNR) -log $(@D)/recover.log flow/recover.tcl
 
-# the forwarded clocks are centred on their lanes' data after extraction, one corner and inverter class a
-# session, pins still short of setup get a faster port buffer, and the result is then timed in shift mode
+# the forwarded clocks are centred on their lanes' data after extraction, one corner and clock inverter
+# class a session with the data inverters' classes timed in turn, pins still short of the margin take the
+# best mix of classes of their own launch cells, and the result is then timed in shift mode
 $(BUILD)/final/fetx.odb: $(HASH_DIR)/final.sha
 	@mkdir -p $(@D)
 	$(PNR) -log $(@D)/final.log flow/final.tcl

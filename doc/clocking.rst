@@ -278,7 +278,7 @@ then stops with an error on any lane pin that is not driven by exactly these
 four cells.
 
 The forwarded clock's register, XOR and port buffer are SLVT, and every other
-launch cell is LVT. The forwarded rising edge comes from the falling toggle,
+launch cell is placed as LVT, until the final stage centres the lane (below). The forwarded rising edge comes from the falling toggle,
 which the tree's falling edge launches, and the falling edge reaches the
 registers later than the rising one. With every launch cell SLVT that edge
 lay 24 ps late against the middle of the data at SS and 16 ps at FF (run
@@ -291,11 +291,20 @@ SS and 1 ps at FF (route-9r, route-10d).
 The window still moves by a few picoseconds from one layout to the next,
 which is as much as the margin, so ``make final`` centres each lane once the
 layout is extracted. It times every lane pin against its forwarded clock at
-SS and at FF, one corner and one class a session, with the forwarded clock's
-two inverters (one behind each toggle register) as LVT, SLVT and RVT, and
-gives each lane the class with the largest worst slack over setup and hold at
-both corners. The inverters keep their footprint, so no wire moves. SLVT
-moves the forwarded edge about 2 ps earlier at SS and RVT about 4 ps later.
+SS and at FF, one corner and one class of the forwarded clock's two
+inverters (one behind each toggle register) a session, as LVT, SLVT and RVT.
+Within each session the inverters of the lane's data and valid pins are timed
+as LVT, RVT and SLVT in turn. Each lane takes the pair of classes with the
+largest worst slack over setup and hold at both corners. At SS an SLVT clock
+inverter moves the forwarded edge about 2 ps earlier and an RVT one about
+4 ps later, and RVT data inverters move the data about 3 ps later and SLVT
+ones about 1.5 ps earlier (route-13d).
+
+A pin that still has less than 1 ps of setup or hold at SS is then timed
+with each of the 27 mixes of classes of its own inverter, XOR and port
+buffer, at both corners, and keeps the mix with the largest worst slack. At
+SS an RVT XOR or port buffer moves the data about 8 ps later and an SLVT one
+about 4 ps earlier. Every swap keeps the cell's footprint, so no wire moves.
 
 The 132 data registers, the valid register and both toggle registers of a
 lane hang on a tree of their own, built by ``flow/clock_lanes.tcl`` after the

@@ -127,11 +127,11 @@ at both SS and FF, with the derates and uncertainty of the constraints. The
 worst pins of each lane, read by ``make pin-timing`` on the final layout, are
 in the table of targets of the Lantana-FETX overview (Targets and results)
 and in the pin-timing record. The window moves by a few picoseconds from one
-layout to the next, so the flow centres each lane's forwarded clock after
-extraction (see the clocking document, Launch cells) and then gives a pin
-below 1 ps of setup or hold margin a faster or slower port buffer where both
-corners allow it. The
-chip's routing of each lane must keep data, valid and clock matched to within
+layout to the next, so the flow centres each lane after extraction by the
+threshold classes of the forwarded clock's inverters and of the data
+inverters, and then gives a pin below 1 ps of setup or hold margin the best
+mix of classes of its own launch cells (Lantana-FETX clocking and
+constraints, Launch cells). The chip's routing of each lane must keep data, valid and clock matched to within
 the margin that the PHY allows beyond the 600 ps.
 
 MAC rules

@@ -5,10 +5,12 @@ set_thread_count $::env(NUM_THREADS)
 read_cell_lefs
 set step $::env(CENTRE_STEP)
 set classes {L SL R}
+set data_classes {L R SL}
 
 # The forwarded clock of each lane leaves its two toggle registers through an inverter each, then
 # the clock xor and the port buffer. The inverters' threshold class shifts the forwarded edge
-# against the data by a few picoseconds, which centres a lane's window once the layout is final.
+# against the data by a few picoseconds, and the class of the data pins' own inverters shifts the
+# data, which together centre a lane's window once the layout is final.
 # Each corner is timed in a session of its own, because with both loaded the forwarded clock's
 # latency mixes them, and by the timer that times the lane pins for sign-off, from the DEF.
 proc clock_inverters {lane} {
@@ -25,6 +27,36 @@ proc clock_inverters {lane} {
     lappend inverters $driver
   }
   return $inverters
+}
+
+# the inverter between a data or valid register and its launch xor
+proc xor_inverter {xor} {
+  set found {}
+  foreach pin {A B} {
+    set net [[$xor findITerm $pin] getNet]
+    if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      set driver [[$net getFirstOutput] getInst]
+      if {[string match INV* [[$driver getMaster] getName]]} {
+        lappend found $driver
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "lane centre: the launch xor [$xor getName] has [llength $found] inverters at its inputs, not one"
+  }
+  return [lindex $found 0]
+}
+
+# inverter, xor and port buffer of a lane pin
+proc launch_cells {name} {
+  set block [ord::get_db_block]
+  set buffer [[[[$block findBTerm $name] getNet] getFirstOutput] getInst]
+  set xor [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+  return [list [xor_inverter $xor] $xor $buffer]
+}
+
+proc data_inverters {lane} {
+  lmap port [lane_ports $lane] {lindex [launch_cells [get_name $port]] 0}
 }
 
 proc set_class {inst class} {
@@ -63,8 +95,9 @@ proc lane_slacks {lane} {
   return $result
 }
 
-# one corner and one class a session, with the classes set before any timing is read, since a
-# swap in an open session left the forwarded clocks' latency as it was
+# one corner and one clock inverter class a session, with the class set before any timing is read,
+# since a swap in an open session left the forwarded clocks' latency as it was. the data inverters
+# are on no clock path, so their classes are swapped and timed in turn within the session
 if {$step eq "measure"} {
   set corner $::env(CENTRE_CORNER)
   set class $::env(CENTRE_CLASS)
@@ -80,26 +113,37 @@ if {$step eq "measure"} {
   read_spef $build_dir/final/fetx.spef
 
   set report [open $build_dir/final/centre_${corner}_$class.txt w]
-  foreach lane {0 1 2 3} {
-    lassign [lane_slacks $lane] setup hold
-    puts $report [format "%d %s %s %.2f %.2f" $lane $corner $class $setup $hold]
-    puts [format "lane centre: lane %d %s clock inverters %s, setup %.1f ps, hold %.1f ps" $lane $corner $class $setup $hold]
+  foreach data_class $data_classes {
+    foreach lane {0 1 2 3} {
+      foreach inst [data_inverters $lane] {
+        set_class $inst $data_class
+      }
+    }
+    foreach lane {0 1 2 3} {
+      lassign [lane_slacks $lane] setup hold
+      puts $report [format "%d %s %s %s %.2f %.2f" $lane $corner $class $data_class $setup $hold]
+      puts [format "lane centre: lane %d %s clock inverters %s, data inverters %s, setup %.1f ps, hold %.1f ps" \
+        $lane $corner $class $data_class $setup $hold]
+    }
   }
   close $report
   exit
 }
 
-# After centring, a pin that still misses the setup margin at SS gets its port buffer one class faster,
-# and one that misses the hold margin one class slower, where the swap keeps both margins at both corners. The timer that signs off reads these pins up to a
-# picosecond below this one (route-12b: lane0_data[2] at +0.09 ps here, -0.58 ps there), hence the margin.
-# The slow session picks the pins and times each swap, and the fast session times the same swaps
+# After centring, a pin that still misses the margin at SS is tried with every mix of threshold classes
+# of its own inverter, xor and port buffer, which move its data by 1.5 to 8 ps each at SS, and keeps
+# the mix whose worst slack over both checks at both corners is largest. These cells are on no clock
+# path, so the mixes are swapped and timed within one session. The timer that signs
+# off reads these pins up to a picosecond below this one (route-12b: lane0_data[2] at +0.09 ps here,
+# -0.58 ps there), hence the margin. The slow session picks the pins and times each mix, and the fast
+# session times the same mixes
 set trim_margin 1.0
-set faster {R L L SL}
-set slower {SL L L R}
 
-proc port_buffer {name} {
-  set port [[ord::get_db_block] findBTerm $name]
-  return [[[$port getNet] getFirstOutput] getInst]
+proc cell_class {inst} {
+  if {![regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> class]} {
+    error "lane trim: [$inst getName] is a [[$inst getMaster] getName], with no threshold class"
+  }
+  return $class
 }
 
 proc port_slacks {name lane} {
@@ -122,57 +166,51 @@ if {$step eq "trim"} {
   read_sdc constraints/fetx_func.sdc
   read_spef $build_dir/final/fetx.spef
 
-  # a pin short of setup takes a faster buffer, one short of hold a slower one
-  set candidates {}
+  # pins short of the margin at SS, and every mix for each
+  set mixes {{}}
+  foreach cell {inverter xor buffer} {
+    set mixes [concat {*}[lmap mix $mixes {lmap class {R L SL} {linsert $mix end $class}}]]
+  }
+  set trials {}
   if {$corner eq "slow"} {
     foreach lane {0 1 2 3} {
       foreach port [lane_ports $lane] {
         set name [get_name $port]
         lassign [port_slacks $name $lane] setup hold
-        if {$setup < $trim_margin && $hold < $trim_margin} {
-          lappend candidates $lane $name none
-        } elseif {$setup < $trim_margin} {
-          lappend candidates $lane $name faster
-        } elseif {$hold < $trim_margin} {
-          lappend candidates $lane $name slower
+        if {$setup < $trim_margin || $hold < $trim_margin} {
+          foreach mix $mixes {
+            lappend trials $lane $name $mix
+          }
         }
       }
     }
   } else {
     set stream [open $build_dir/final/trim_slow.txt]
     while {[gets $stream line] >= 0} {
-      if {![regexp {^(\d) (\S+) \S+ \S+ \S+ \S+ (R|L|SL|none)} $line -> lane name target]} {
+      if {![regexp {^(\d) (\S+) \S+ \S+ \S+ (R|L|SL) (R|L|SL) (R|L|SL) \S+ \S+$} $line -> lane name inverter xor buffer]} {
         error "lane trim: unparsed line '$line' in trim_slow.txt"
       }
-      lappend candidates $lane $name $target
+      lappend trials $lane $name [list $inverter $xor $buffer]
     }
     close $stream
   }
 
   set report [open $build_dir/final/trim_$corner.txt w]
-  foreach {lane name way} $candidates {
-    set buffer [port_buffer $name]
-    set master [[$buffer getMaster] getName]
-    if {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> class]} {
-      error "lane trim: $name is driven by $master"
+  foreach {lane name mix} $trials {
+    set cells [launch_cells $name]
+    set placed [lmap cell $cells {cell_class $cell}]
+    foreach cell $cells class $mix {
+      if {$class ne [cell_class $cell]} {
+        set_class $cell $class
+      }
     }
     lassign [port_slacks $name $lane] setup hold
-    set target $way
-    if {$way eq "faster"} {
-      set target [dict get $faster $class]
-    } elseif {$way eq "slower"} {
-      set target [expr {$class eq "R" ? "none" : [dict get $slower $class]}]
+    puts $report [format "%d %s %s %s %s %s %s %s %.2f %.2f" $lane $name {*}[lmap cell $cells {$cell getName}] {*}$mix $setup $hold]
+    foreach cell $cells class $placed {
+      if {$class ne [cell_class $cell]} {
+        set_class $cell $class
+      }
     }
-    if {$target eq "none" || $target eq $class} {
-      puts $report [format "%d %s %s %s %.2f %.2f none" $lane $name [$buffer getName] $master $setup $hold]
-      continue
-    }
-    set_class $buffer $target
-    lassign [port_slacks $name $lane] setup_after hold_after
-    puts $report [format "%d %s %s %s %.2f %.2f %s %.2f %.2f" $lane $name [$buffer getName] $master $setup $hold \
-      $target $setup_after $hold_after]
-    puts [format "lane trim: %s %s, %s at %s: setup %.2f to %.2f ps, hold %.2f to %.2f ps" $name $master \
-      $target $corner $setup $setup_after $hold $hold_after]
   }
   close $report
   exit
@@ -185,48 +223,60 @@ if {$step eq "trim_apply"} {
   read_stage final
   set_parasitics
   read_spef $build_dir/final/fetx.spef
-  set judged {}
+  set slacks {}
+  set pins {}
   foreach corner {slow fast} {
     set stream [open $build_dir/final/trim_$corner.txt]
     while {[gets $stream line] >= 0} {
-      if {[regexp {^\d (\S+) (\S+) \S+ \S+ \S+ none$} $line -> name buffer]} {
-        dict set judged $name $corner {}
-      } elseif {[regexp {^\d (\S+) (\S+) \S+ \S+ \S+ (R|L|SL) (\S+) (\S+)$} $line -> name buffer class setup hold]} {
-        dict set judged $name $corner [list $buffer $class $setup $hold]
-      } else {
+      if {![regexp {^\d (\S+) (\S+) (\S+) (\S+) (R|L|SL) (R|L|SL) (R|L|SL) (\S+) (\S+)$} $line -> name inverter xor buffer \
+          inverter_class xor_class buffer_class setup hold]} {
         error "lane trim: unparsed line '$line' in trim_$corner.txt"
       }
+      dict set pins $name [list $inverter $xor $buffer]
+      dict lappend slacks [list $name $inverter_class $xor_class $buffer_class] $setup $hold
     }
     close $stream
   }
   set block [ord::get_db_block]
-  dict for {name result} $judged {
-    set slow [dict get $result slow]
-    if {![dict exists $result fast]} {
-      error "lane trim: $name has no fast corner timing"
+  dict for {name cells} $pins {
+    set cells [lmap cell $cells {$block findInst $cell}]
+    set placed [lmap cell $cells {cell_class $cell}]
+    set best ""
+    dict for {key values} $slacks {
+      if {[lindex $key 0] ne $name} {
+        continue
+      }
+      if {[llength $values] != 4} {
+        error "lane trim: $name with [lrange $key 1 end] has [llength $values] of 4 slacks"
+      }
+      set worst [tcl::mathfunc::min {*}$values]
+      if {[lrange $key 1 end] eq $placed} {
+        set placed_worst $worst
+      }
+      if {$best eq "" || $worst > $best_worst} {
+        set best [lrange $key 1 end]
+        set best_worst $worst
+      }
     }
-    set fast [dict get $result fast]
-    if {$slow eq "" || $fast eq ""} {
-      puts "lane trim: $name misses a margin at SS and no other class of port buffer is tried"
-      continue
+    if {![info exists placed_worst]} {
+      error "lane trim: $name has no timing of its placed classes"
     }
-    lassign $slow buffer class slow_setup slow_hold
-    lassign $fast - - fast_setup fast_hold
-    if {min($slow_setup, $slow_hold, $fast_setup, $fast_hold) < $trim_margin} {
-      puts [format "lane trim: %s kept, a %s buffer would leave setup %.2f / %.2f and hold %.2f / %.2f ps at SS / FF" \
-        $name $class $slow_setup $fast_setup $slow_hold $fast_hold]
-      continue
+    if {$best ne $placed} {
+      foreach cell $cells class $best {
+        set_class $cell $class
+      }
     }
-    set_class [$block findInst $buffer] $class
-    puts [format "lane trim: %s port buffer %s to %s, setup %.2f / %.2f and hold %.2f / %.2f ps at SS / FF" \
-      $name $buffer $class $slow_setup $fast_setup $slow_hold $fast_hold]
+    puts [format "lane trim: %s inverter, xor and port buffer %s to %s, worst slack %.2f to %.2f ps (setup and hold at SS and FF)" \
+      $name [join $placed /] [join $best /] $placed_worst $best_worst]
+    unset placed_worst
   }
   write_stage final
   write_reports final
   exit
 }
 
-# each lane takes the class whose worst slack over both corners and both checks is largest
+# each lane takes the pair of clock and data inverter classes whose worst slack over both corners
+# and both checks is largest
 set corners {slow fast}
 set ::clock_tree_built 1
 source $flow_dir/setup.tcl
@@ -238,10 +288,10 @@ foreach corner {slow fast} {
   foreach class $classes {
     set stream [open $build_dir/final/centre_${corner}_$class.txt]
     while {[gets $stream line] >= 0} {
-      if {![regexp {^(\d) (slow|fast) (R|L|SL) (\S+) (\S+)$} $line -> lane - found setup hold] || $found ne $class} {
+      if {![regexp {^(\d) (slow|fast) (R|L|SL) (R|L|SL) (\S+) (\S+)$} $line -> lane - found data_class setup hold] || $found ne $class} {
         error "lane centre: unparsed line '$line' in centre_${corner}_$class.txt"
       }
-      dict lappend slacks "$lane $class" $setup $hold
+      dict lappend slacks "$lane $class $data_class" $setup $hold
     }
     close $stream
   }
@@ -249,20 +299,30 @@ foreach corner {slow fast} {
 foreach lane {0 1 2 3} {
   set best ""
   foreach class $classes {
-    set values [dict get $slacks "$lane $class"]
-    if {[llength $values] != 4} {
-      error "lane centre: lane $lane class $class has [llength $values] of 4 slacks"
-    }
-    set worst [tcl::mathfunc::min {*}$values]
-    if {$best eq "" || $worst > $best_worst} {
-      set best $class
-      set best_worst $worst
+    foreach data_class $data_classes {
+      if {![dict exists $slacks "$lane $class $data_class"]} {
+        error "lane centre: lane $lane has no timing with clock inverters $class and data inverters $data_class"
+      }
+      set values [dict get $slacks "$lane $class $data_class"]
+      if {[llength $values] != 4} {
+        error "lane centre: lane $lane classes $class and $data_class have [llength $values] of 4 slacks"
+      }
+      set worst [tcl::mathfunc::min {*}$values]
+      if {$best eq "" || $worst > $best_worst} {
+        set best [list $class $data_class]
+        set best_worst $worst
+      }
     }
   }
+  lassign $best class data_class
   foreach inst [clock_inverters $lane] {
-    set_class $inst $best
+    set_class $inst $class
   }
-  puts [format "lane centre: lane %d clock inverters %s, worst slack %.1f ps (setup and hold at SS and FF)" $lane $best $best_worst]
+  foreach inst [data_inverters $lane] {
+    set_class $inst $data_class
+  }
+  puts [format "lane centre: lane %d clock inverters %s, data inverters %s, worst slack %.1f ps (setup and hold at SS and FF)" \
+    $lane $class $data_class $best_worst]
 }
 write_stage final
 write_reports final
