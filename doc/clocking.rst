@@ -145,8 +145,9 @@ its rising toggle register.
 
 The trees are built with SLVT buffers (``BUFx4`` to ``BUFx16f``) and clock
 wire values of M5, whose resistance is about a third of the default estimate.
-The tree builder is held to 30 ps of skew of its own and 55 ps of slew at the
-register pins. The macros' clock pins are sinks of the register tree like any
+The tree builder takes no skew on purpose and aims at 45 ps of slew at the
+register pins. On route-13d the core tree had 25.1 ps of skew when built and
+41.3 ps once routed and extracted. The macros' clock pins are sinks of the register tree like any
 flop. ``make clock-tree`` reports the skew and insertion delay of every tree
 at the slow corner from the routed layout and its extracted parasitics.
 

@@ -137,3 +137,97 @@ compared with route-13a's, which was overwritten.
      - 64.56% placed, aspect 1.194:1
    * - ``make route-check``
      - no router marker, no negative setup or hold slack
+
+Its whole ``signoff run --record`` passed every check it reached (lock to
+gatesim, among them slack, corners, drc, lvs and ir), but the machine was
+restarted while it ran the constrained check, so the run has no verdict.
+It was not run again, since route-13d replaced the layout.
+
+Route-13d
+---------
+
+The tree builder's help gives a skew bound of 0 as no skew on purpose. At
+20 ps the builder had kept 49 ps back for skew on purpose, which left it no
+room, so it padded every subtree to one latency. With the bound at 0 (commit
+f493fe3) the tree stage on route-13a's placement built 1,804 core clock
+buffers, the tree of route-13b, with 25.1 ps of skew before routing (a
+trial without timing, ``-no_timing`` at 20 ps, built 3,169 at 351.5 to
+385.3 ps and was not kept).
+
+That layout left lane 3 as route-13b did (SS setup +7.38, hold -2.76 ps
+with the fastest clock inverters). The centring now also times the data
+pins' inverters in the three classes and takes the best pair of clock and
+data classes for each lane, and a pin still under 1 ps at SS is timed with
+the 27 mixes of classes of its own inverter, XOR and port buffer (commit
+9cb11a0). Timed at SS on the same layout:
+
+.. list-table:: Lane 3 at SS, worst setup / hold (ps)
+   :header-rows: 1
+
+   * - Clock inverters
+     - Data inverters LVT
+     - RVT
+     - SLVT
+   * - LVT
+     - 9.19 / -5.28
+     - 5.13 / -2.03
+     - 11.45 / -6.85
+   * - SLVT
+     - 7.38 / -2.76
+     - 3.32 / 0.49
+     - 9.64 / -4.33
+   * - RVT
+     - 12.60 / -9.63
+     - 8.54 / -6.37
+     - 14.87 / -11.20
+
+Lanes 0 to 2 took LVT clock inverters with RVT, SLVT and SLVT data
+inverters and a worst slack of 1.5, 1.5 and 2.3 ps; lane 3 took SLVT and
+RVT at 0.49 ps. Three pins of lane 3 stayed under 1 ps and the trim moved
+them:
+
+::
+
+   lane trim: lane3_data[97] inverter, xor and port buffer R/L/L to R/R/SL, worst slack 0.49 to 0.94 ps (setup and hold at SS and FF)
+   lane trim: lane3_data[98] inverter, xor and port buffer R/L/L to L/R/SL, worst slack 0.80 to 1.20 ps (setup and hold at SS and FF)
+   lane trim: lane3_data[99] inverter, xor and port buffer R/L/L to L/R/SL, worst slack 0.61 to 1.02 ps (setup and hold at SS and FF)
+
+No mix of the 27 put ``lane3_data[97]`` above 0.94 ps, so it stays under
+the trim's margin of 1 ps. Separate sessions with all data inverters
+swapped gave the same slacks as the swaps within one session (lane 3, SLVT
+clock and RVT data inverters, 3.32 / 0.49 ps both ways). An RVT XOR on
+every data pin moved lane 3 by about 8 ps (setup -3.46, hold +5.20 ps from
+the LVT centring), and other sizes of the forwarded clock's port buffer
+(x3, x5, x6f) moved it by 3.4 to 7.5 ps, but a cell of another size needs
+new wires, so sizes were not used.
+
+Route-13d's figures, with ``make final gds views`` at eight threads in the
+checkout (flow of commit 9cb11a0, views committed at af6f00f):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check on route-13d
+     - Result
+   * - flow
+     - 127,896 cells after synthesis, 152,883 standard cells, core setup
+       +15.0 ps at SS, hold +9.2 ps at FF (``fab_clk``), global route 13
+       tracks over on 13 gcell edges at the east edge of the macro field
+       (x 94.6 to 103.2 um), no router marker
+   * - ``make pin-timing``, SS
+     - setup +0.9 ps or more (``lane3_data[97]``), hold +1.0 ps or more
+       (``lane3_data[99]``); lanes 0 to 2 +1.5 ps or more
+   * - ``make pin-timing``, FF
+     - setup +22.5 ps or more, hold +3.2 ps or more
+   * - ``make clock-tree``
+     - core 305.5 to 346.9 ps, 41.3 ps of skew; lanes 15.1 to 44.3 ps of
+       skew, up to 257.5 ps
+   * - ``make slvt-share``
+     - 7.90%
+   * - ``make utilization``
+     - 64.56% placed, aspect 1.194:1
+   * - ``make route-check``, ``make scan-shift``
+     - pass (no router marker, no negative slack; 16 chains, 2,405 shift
+       cycles)
+   * - ``make equivalence``, ``make views-check``
+     - pass (routed netlist equal to the RTL; views read back)
