@@ -483,8 +483,9 @@ Known limits
 ------------
 
 * The block holds eight client contexts (``CLIENTS`` = 8), the smallest
-  count that the requirements accept, and is sized for it (about 117,000
-  cells after synthesis, see the sizing document).
+  count that the requirements accept, and is sized for it. The trial
+  synthesis gave about 117,000 cells (Lantana-FETX sizing), and the current
+  layout's counts are in the Lantana-FETX overview (Targets and results).
 * Timing into and out of ``fakeregfile_128x64`` rests on its typical-only
   model with a derate, so figures on those paths and the static drop are
   estimates.

@@ -427,7 +427,49 @@ encoder branches, all SLVT, leaked 0.36 mW while shut, and the recovery left
 at a skew bound of 40 ps, had 1,804 core clock buffers, 268 of them on the
 ungated branch; its idle power was not measured, since its lane window
 failed and its power run was stopped to leave memory to the whole sign-off
-of route-13c, the layout of this tree, which has route-13a's cells and trees.
+of route-13c, which has route-13a's cells and trees.
 
-The SS ratio stays above the limit; the item stands in signoff/pending.
 
+Route-13d
+---------
+
+With the tree builder taking no skew on purpose (runs/route-13.rst), the
+core tree of route-13d has 1,804 buffers against route-13a's 2,872, and the
+ratio falls below the limit:
+
+::
+
+   PASS SS: idle/workload standard-cell power 17.8% (idle 10.36 mW, full load 58.24 mW), limit 18%
+   REPORT TT: idle/workload standard-cell power 14.8% (idle 10.29 mW, full load 69.43 mW), not judged
+   REPORT FF: idle/workload standard-cell power 14.8% (idle 13.32 mW, full load 89.90 mW), not judged
+
+.. list-table:: Standard cells at SS, mW
+   :header-rows: 1
+
+   * - Run
+     - Idle (leakage)
+     - Full load
+     - Ratio
+     - Ungated core tree, idle
+   * - route-12b
+     - 11.60 (2.16)
+     - 60.92
+     - 19.0%
+     - 2.71
+   * - route-13a
+     - 12.74 (2.63)
+     - 63.75
+     - 20.0%
+     - 3.57
+   * - route-13d
+     - 10.36 (2.08)
+     - 58.24
+     - 17.8%
+     - 2.00
+
+The shut trees of the refill and encoder branches leak 0.12 and 0.08 mW
+(0.36 mW together on route-13a), and SLVT cells leak 1.59 of the 2.08 mW.
+The walk (1.09 mW) and the placement (0.98 mW) are now the largest idle
+consumers after the ungated tree. The same placement and routing measured
+before the new lane centring, which changed about 540 cells' threshold
+class, gave 17.8% as well (idle 10.34 mW, full load 58.22 mW).
