@@ -11,9 +11,9 @@ from the idle ratio at SS.
 
 The result column gives the outcome of the bench runs of the release
 (``CLIENTS`` = 8, seed 1, in sign-off's bench check), of the model tests and
-of the flow checks on route-11c, the layout of release 1.1, where a row names
-no other run. Every bench run and every model test passes. The idle ratio at
-SS (C13) is open, so release 1.1 is not signed off.
+of the flow checks on route-13d, the layout of this tree, where a row names
+no other run. Every bench run and every model test passes, and so does every
+flow check below.
 
 .. list-table::
    :header-rows: 1
@@ -119,9 +119,9 @@ SS (C13) is open, so release 1.1 is not signed off.
        applies to ``lane*_tx``, not to the forwarded clocks.
      - ``make pin-timing`` at SS and FF, one corner a session, and
        sign-off's output setup and hold
-     - pass: every lane at SS and FF, SS setup +1.4 ps and hold +1.8 ps or
-       more (route-11c, runs/pin-timing.rst); sign-off output setup +0.05 ps
-       on route-10f
+     - pass: every lane at SS and FF, SS setup +0.9 ps and hold +1.0 ps or
+       more (runs/route-13.rst); sign-off output setup +0.2 ps and hold
+       +1.7 ps at SS
    * - DR-10
      - Core clock insertion delay was 472 to 496 ps with RVT cells and a
        root buffer.
@@ -129,8 +129,8 @@ SS (C13) is open, so release 1.1 is not signed off.
      - LVT and SLVT clock cells, and the scan mux drives the branch gates
        directly. The stage budget is about 310 ps against 380 ps.
      - ``make clock-tree`` at SS on the routed layout
-     - pass: core tree 299.7 to 352.4 ps, 52.7 ps of skew (route-11c);
-       381.9 ps with the tree builder's earlier slew bound (route-11b)
+     - pass: core tree 305.5 to 346.9 ps, 41.3 ps of skew; 381.9 ps with
+       the tree builder's earlier slew bound (route-11b)
    * - DR-11
      - The east part could not hold its units at 62% utilization
        (7,500 to 8,100 of 9,840 um2).
@@ -138,7 +138,7 @@ SS (C13) is open, so release 1.1 is not signed off.
      - The macro field moves west of centre, the east part is about 90 um
        wide, and the part widths come from trial synthesis.
      - trial synthesis, ``make utilization``
-     - pass: 63.09% after placement (route-11c)
+     - pass: 64.56% after placement
    * - DR-12
      - The idle power ratio could not close while the 65-bit placement
        stages toggled on every position.
@@ -149,9 +149,9 @@ SS (C13) is open, so release 1.1 is not signed off.
        queue selects hold while a queue is empty.
      - ``make idle-power``, gate-level activity of ``+test=idle_standard`` and
        ``+test=workload`` on the routed netlist
-     - open at SS: 18.5% (route-11c, with C9 and C13), 20.8% on route-10f;
-       at TT 15.6% (route-11c), 17.2% (route-10f), 22.5% before the gates
-       of C9 (route-9j); runs/idle-power.rst
+     - pass at SS: 17.8% (TT and FF 14.8%); 18.5% on route-11c, 20.8% on
+       route-10f, 22.5% at TT before the gates of C9 (route-9j);
+       runs/idle-power.rst
    * - C1
      - A walk that interleaved instances scrambled a client spanning two
        instances.
@@ -275,7 +275,7 @@ SS (C13) is open, so release 1.1 is not signed off.
        release 1.0, which mended such ends on the routed layout, is gone.
      - sign-off's crossings check, ``make scan-shift``,
        ``make scan-ends-selftest``
-     - pass: scan shift through every chain (route-11c); fail in route-10d
+     - pass: scan shift through every chain; fail in route-10d
    * - C13
      - At SS, the idle ratio of release 1.0 was 20.8%. Each lane FIFO's read
        multiplexer swept stale payload words (random after power-up, old
@@ -286,16 +286,19 @@ SS (C13) is open, so release 1.1 is not signed off.
        each row of words has its own gate, the register read pipeline has a
        gate, and a recovery stage moves logic with setup slack to a higher
        threshold on the routed layout.
-     - ``make idle-power`` at SS, TT and FF, runs/route-11.rst
-     - open: 18.5% at SS on route-11c (TT 15.6%, FF 15.7%), limit 18%
-       (signoff/pending)
+     - ``make idle-power`` at SS, TT and FF, runs/route-11.rst,
+       runs/idle-power.rst
+     - pass: 17.8% at SS (TT and FF 14.8%), limit 18%; 18.5% on route-11c,
+       and 20.0% on route-13a, whose tree builder padded the core tree
    * - C14
      - The lane window at SS moved by a few picoseconds between layouts,
        as much as its margin: lane 0 of route-11a missed setup by 0.6 ps
        with 5.9 ps of hold in hand.
      - serious
-     - After extraction each lane's forwarded-clock inverters take the
-       threshold class that gives the largest worst slack over setup and hold
-       at SS and FF.
-     - ``make pin-timing``, runs/route-11.rst
-     - pass: SS setup +1.4 ps, hold +1.8 ps or more (route-11c)
+     - After extraction each lane takes the threshold classes of its
+       forwarded-clock inverters and its data inverters that give the largest
+       worst slack over setup and hold at SS and FF, and a pin still under
+       1 ps takes the best mix of classes of its own launch cells.
+     - ``make pin-timing``, runs/route-11.rst, runs/route-13.rst
+     - pass: SS setup +0.9 ps, hold +1.0 ps or more; lane 3 of route-13b
+       missed hold by 2.8 ps with the clock inverters alone
