@@ -617,7 +617,10 @@ The pins need 600 ps each, so clock and data may move 40 ps apart.
      - 40
 
 Data and forwarded clock leave through matched XOR cells from registers on
-the lane clock, so the clock-to-output mismatch is that of two matched cells. An
+the lane clock, so the clock-to-output mismatch is that of two matched cells.
+The final stage then sets the threshold classes of the inverters, and of a
+few pins' launch cells, to centre each lane on what mismatch remains
+(Lantana-FETX clocking and constraints, Launch cells). An
 inverter-forwarded clock came to 62 ps at SS and 29 ps at FF, outside this
 window at SS. The 30 ps setup uncertainty of the lane clocks applies to
 ``lane<n>_tx``, which launches data and clock alike, and is not applied a
