@@ -25,15 +25,10 @@ trees. The tree builder made 2,872 clock buffers for ``core_clk`` against
 3.57 mW of idle power at SS (578 cells) against 2.71 mW (308 cells) on
 route-12b; the gated trees of the refill and encoder branches grew from 267
 and 330 cells to 814 and 463, all SLVT, and leaked 0.36 mW while shut. The
-tree builder's log gave the reason:
-
-::
-
-   [INFO CTS-0911] The tree is balanced: 49 ps are kept back for what cells, legalizing and routing
-   may add to a tree with skew on purpose (they mostly add less), which takes up the limit of 20 ps.
-
-With its whole skew bound of 20 ps taken by that reserve, the builder padded
-the subtrees to one latency. The tree stage alone, run on route-13a's
+tree builder's log gave the reason (quoted in tools/README.rst): it kept
+49 ps back for the skew that cells, legalizing and routing may add to a tree
+with skew on purpose. With its whole skew bound of 20 ps taken by that
+reserve, the builder padded the subtrees to one latency. The tree stage alone, run on route-13a's
 placement, gave:
 
 .. list-table::
@@ -146,13 +141,12 @@ It was not run again, since route-13d replaced the layout.
 Route-13d
 ---------
 
-The tree builder's help gives a skew bound of 0 as no skew on purpose. At
-20 ps the builder had kept 49 ps back for skew on purpose, which left it no
-room, so it padded every subtree to one latency. With the bound at 0 (commit
-f493fe3) the tree stage on route-13a's placement built 1,804 core clock
-buffers, the tree of route-13b, with 25.1 ps of skew before routing (a
-trial without timing, ``-no_timing`` at 20 ps, built 3,169 at 351.5 to
-385.3 ps and was not kept).
+The tree builder now asks for no skew on purpose (commit f493fe3), so it
+keeps nothing back for it. The tree stage on route-13a's placement then
+built 1,804 core clock buffers, the tree of route-13b, with 25.1 ps of skew
+before routing. A trial that built the tree without looking at the data
+paths gave 3,169 buffers at 351.5 to 385.3 ps and was not kept
+(tools/README.rst).
 
 That layout left lane 3 as route-13b did (SS setup +7.38, hold -2.76 ps
 with the fastest clock inverters). The centring now also times the data
