@@ -172,7 +172,7 @@ module fetx_placement
   logic [INSTANCES-1:0][7:0]                level_count;
   logic [INSTANCES-1:0][7:0]                lane_level;
   logic [INSTANCES-1:0]                     caught_up;
-  logic [INSTANCES-1:0]                     lane_fresh;
+  logic [INSTANCES-1:0]                     highest;
   logic [INSTANCES-1:0]                     fill_ready;
   logic [INSTANCES-1:0]                     start_ready;
 
@@ -386,32 +386,25 @@ module fetx_placement
     end
   end
 
-  // A lane starts reading on its permit alone. Lanes that find no lane
-  // running are permitted on their own fill, so lanes enabled together start
-  // at one level. A lane that joins running lanes is permitted once its FIFO
-  // has caught up with every one of them, because the walk writes every lane
-  // at one rate and a lane that starts low stays low. The level of a lane is
-  // its fill less the positions written to it since the restart, which takes
-  // out the walk's phase between instances, and a lane not yet reading has a
-  // fixed level. Lanes at one level differ by the blocks read while the walk
-  // passes the instances between them, five for each, which the compare
-  // takes off. The permit is given LANE_JOIN_LEAD blocks early, to cover the
-  // reads that the pointer synchronizers and the permit crossing still hide,
-  // and never lets a joining lane start above the highest lane.
+  // A lane starts reading on its permit alone. A lane that joins lanes with
+  // a permit is permitted once its level has caught up with every one of
+  // them, because the walk writes every lane at one rate and a lane that
+  // starts low stays low. The level of a lane is its fill less the positions
+  // written to it since the restart, which takes out the walk's phase between
+  // instances, and a lane not yet reading has a fixed level. Lanes at one
+  // level differ by the blocks read while the walk passes the instances
+  // between them, five for each, which the compare takes off. The permit is
+  // given LANE_JOIN_LEAD blocks early, to cover the reads that the pointer
+  // synchronizers and the permit crossing still hide, and never lets a
+  // joining lane start above the highest lane.
+  //
+  // With no lane permitted, only the highest waiting lanes are permitted,
+  // and only once an open lane holds LANE_JOIN_LEAD blocks more than
+  // LANE_START_FILL. A lane that then joins them up to LANE_JOIN_LEAD below
+  // still starts with the start fill at its level.
   assign lane_open = lane_enable & lane_running;
   assign reference = lane_open & lane_permit;
   assign lane_waiting = (lane_open & ~lane_permit) != '0;
-
-  // a lane counts as enabled together with the others if none had a permit
-  // while it was closed
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < INSTANCES; n++) begin
-      if (reset)
-        lane_fresh[n] <= 1'b0;
-      else if (!lane_open[n])
-        lane_fresh[n] <= reference == '0;
-    end
-  end
 
   // each count moves only in the cycles that write its instance
   always_ff @(posedge clk) begin
@@ -430,16 +423,19 @@ module fetx_placement
       level_free[n] = lane_waiting ? lane_free[n*LANE_FIFO_PTR_BITS +: LANE_FIFO_PTR_BITS] : '0;
       level_count[n] = lane_waiting ? done_count[n] : '0;
       lane_level[n] = 8'(LANE_FIFO_BLOCKS) - 8'(level_free[n]) - level_count[n] - 8'(n * WALK_PHASE_BLOCKS);
-      fill_ready[n] = 8'(LANE_FIFO_BLOCKS) - 8'(level_free[n]) >= 8'(LANE_START_FILL);
+      fill_ready[n] = lane_open[n] && 8'(LANE_FIFO_BLOCKS) - 8'(level_free[n]) >= 8'(LANE_START_FILL + LANE_JOIN_LEAD);
     end
   end
 
   always_comb begin
     for (int n = 0; n < INSTANCES; n++) begin
       caught_up[n] = 1'b1;
-      for (int m = 0; m < INSTANCES; m++)
+      highest[n] = 1'b1;
+      for (int m = 0; m < INSTANCES; m++) begin
         caught_up[n] = caught_up[n] & !(reference[m] && $signed(lane_level[m] - lane_level[n] - 8'(LANE_JOIN_LEAD)) > 0);
-      start_ready[n] = lane_fresh[n] || reference == '0 ? fill_ready[n] : caught_up[n];
+        highest[n] = highest[n] & !(lane_open[m] && $signed(lane_level[m] - lane_level[n]) > 0);
+      end
+      start_ready[n] = reference == '0 ? highest[n] && fill_ready != '0 : caught_up[n];
     end
   end
 
