@@ -29,6 +29,7 @@ READ_DELAY = 3
 WRITE_DELAY = 5
 LANE_FIFO_BLOCKS = 64
 LANE_START_FILL = 24
+LANE_JOIN_LEAD = 15
 FRAME_BLOCKS = 8
 MULTIFRAME_FRAMES = 32
 
@@ -506,7 +507,7 @@ def _walk_lanes(oh_period):
         round_number += 1
 
 
-def lane_fifo_timing(core_cycles, depth=LANE_FIFO_BLOCKS, start_fill=LANE_START_FILL,
+def lane_fifo_timing(core_cycles, depth=LANE_FIFO_BLOCKS, start_fill=LANE_START_FILL + LANE_JOIN_LEAD,
                      core_sync=3, lane_sync=3, oh_period=OH_PERIOD,
                      am_period=AM_PERIOD, am_length=AM_LENGTH):
     core_period = 1e6 / CORE_MHZ

@@ -172,7 +172,8 @@ module fetx_placement
   logic [INSTANCES-1:0][7:0]                level_count;
   logic [INSTANCES-1:0][7:0]                lane_level;
   logic [INSTANCES-1:0]                     caught_up;
-  logic [INSTANCES-1:0]                     highest;
+  logic [INSTANCES-1:0]                     near_top;
+  logic [INSTANCES-1:0]                     lane_fresh;
   logic [INSTANCES-1:0]                     fill_ready;
   logic [INSTANCES-1:0]                     start_ready;
 
@@ -398,13 +399,23 @@ module fetx_placement
   // synchronizers and the permit crossing still hide, and never lets a
   // joining lane start above the highest lane.
   //
-  // With no lane permitted, only the highest waiting lanes are permitted,
-  // and only once an open lane holds LANE_JOIN_LEAD blocks more than
-  // LANE_START_FILL. A lane that then joins them up to LANE_JOIN_LEAD below
-  // still starts with the start fill at its level.
+  // Lanes that open or wait while no lane has a permit start together, each
+  // on its own fill of LANE_START_FILL + LANE_JOIN_LEAD, which puts them at
+  // one level, and only once no open lane stands more than LANE_JOIN_LEAD
+  // above them. A lane that later joins them up to LANE_JOIN_LEAD below still
+  // starts with the start fill at its level.
   assign lane_open = lane_enable & lane_running;
   assign reference = lane_open & lane_permit;
   assign lane_waiting = (lane_open & ~lane_permit) != '0;
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < INSTANCES; n++) begin
+      if (reset)
+        lane_fresh[n] <= 1'b0;
+      else if (!lane_open[n] || reference == '0)
+        lane_fresh[n] <= reference == '0;
+    end
+  end
 
   // each count moves only in the cycles that write its instance
   always_ff @(posedge clk) begin
@@ -423,19 +434,19 @@ module fetx_placement
       level_free[n] = lane_waiting ? lane_free[n*LANE_FIFO_PTR_BITS +: LANE_FIFO_PTR_BITS] : '0;
       level_count[n] = lane_waiting ? done_count[n] : '0;
       lane_level[n] = 8'(LANE_FIFO_BLOCKS) - 8'(level_free[n]) - level_count[n] - 8'(n * WALK_PHASE_BLOCKS);
-      fill_ready[n] = lane_open[n] && 8'(LANE_FIFO_BLOCKS) - 8'(level_free[n]) >= 8'(LANE_START_FILL + LANE_JOIN_LEAD);
+      fill_ready[n] = 8'(LANE_FIFO_BLOCKS) - 8'(level_free[n]) >= 8'(LANE_START_FILL + LANE_JOIN_LEAD);
     end
   end
 
   always_comb begin
     for (int n = 0; n < INSTANCES; n++) begin
       caught_up[n] = 1'b1;
-      highest[n] = 1'b1;
+      near_top[n] = 1'b1;
       for (int m = 0; m < INSTANCES; m++) begin
         caught_up[n] = caught_up[n] & !(reference[m] && $signed(lane_level[m] - lane_level[n] - 8'(LANE_JOIN_LEAD)) > 0);
-        highest[n] = highest[n] & !(lane_open[m] && $signed(lane_level[m] - lane_level[n]) > 0);
+        near_top[n] = near_top[n] & !(lane_open[m] && $signed(lane_level[m] - lane_level[n] - 8'(LANE_JOIN_LEAD)) > 0);
       end
-      start_ready[n] = reference == '0 ? highest[n] && fill_ready != '0 : caught_up[n];
+      start_ready[n] = lane_fresh[n] || reference == '0 ? fill_ready[n] && near_top[n] : caught_up[n];
     end
   end
 
