@@ -184,11 +184,13 @@ flow check below.
      - serious
      - One gap counter on the ungated ``phy_tx_clk`` serves all lanes. A newly
        enabled lane reads only on a start permit and sends fill blocks until
-       then: lanes enabled together are permitted at a fill of 24 blocks, and
-       a lane that joins running lanes once its level is within 15 blocks
-       below every one of them. The walk drops its writes until its FIFO
-       runs.
-     - ``+test=lanes``, ``lanejoin``, ``joinchain``
+       then: lanes that open while no lane has a permit start each on its own
+       fill of 39 blocks once no open lane stands more than 15 blocks above
+       them, and a lane that joins running lanes once its level is within 15
+       blocks below every one of them. The walk drops its writes until its
+       FIFO runs.
+     - ``+test=lanes``, ``lanejoin``, ``joinchain``, ``lanestart``,
+       ``lanehandover``
      - pass
    * - C5
      - The bounds-write emptiness test (head equal to tail) accepted a full

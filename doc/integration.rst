@@ -184,11 +184,12 @@ After the resets, software programs the block in this order.
    next position that reads it. Each entry is bit 6 (assigned) and bits 5:0
    (client). An entry for a client number of 8 or above acts as unassigned.
 5. Write ``LANE_ENABLE`` for the lanes the PHY uses. Each enabled lane sends
-   fill blocks until its FIFO holds 24 blocks. ``LANE_STATUS`` bits 3:0 show
+   fill blocks until its FIFO holds 39 blocks. ``LANE_STATUS`` bits 3:0 show
    which lane FIFOs have not yet ended their clear handshake. A bit clears
    about 20 ns after the enable, before the lane reads its first entry, so a
    cleared bit does not mean that the lane sends client data yet. A lane
-   enabled later joins the running lanes without stopping them. It sends fill
+   enabled by a later write joins the running lanes without stopping them,
+   also where the first lane has not yet started. It sends fill
    blocks until its FIFO has caught up with theirs, which takes up to about 30
    lane cycles outside marker gaps, because it reads nothing while they read
    two blocks a cycle. Client blocks in its slots are dropped until its FIFO

@@ -418,13 +418,14 @@ Requests that meet
        one edge
    * - ``LANE_ENABLE`` change
      - an enabled lane's FIFO leaves reset and the lane sends fill blocks
-       until its start permit has crossed. Lanes that find no lane with a
-       permit are permitted once their FIFO holds ``LANE_START_FILL``
-       blocks. If other lanes run, the new lane joins them without stopping
-       the walk and is permitted once its level is at most
-       ``LANE_JOIN_LEAD`` blocks below the level of every running lane with
-       a permit (see the specification, Placement and the walk), so it sends
-       fill blocks for longer. Client blocks in its
+       until its start permit has crossed. A lane whose FIFO starts to run
+       while no lane has a permit is permitted once its FIFO holds
+       ``LANE_START_FILL`` + ``LANE_JOIN_LEAD`` blocks and no running lane
+       stands more than ``LANE_JOIN_LEAD`` blocks above its level. Any
+       other lane joins without stopping the walk and is permitted once its
+       level is at most ``LANE_JOIN_LEAD`` blocks below the level of every
+       lane with a permit (see the specification, Placement and the walk),
+       so it sends fill blocks for longer. Client blocks in its
        slots are dropped until its FIFO runs (``LANE_STATUS`` bit *n* clear).
        From then on they are kept and sent, in slot order, once the lane
        reads. A disabled lane holds valid low, and its forwarded clock stops
@@ -462,8 +463,9 @@ port is sampled high.
        rising edge of ``fab_clk`` after *e*\ 1 + 1 of ``core_clk``. An address
        phase taken after that edge reaches the core
    * - lanes
-     - after the phy reset, each enabled lane sends fill blocks until its FIFO
-       holds ``LANE_START_FILL`` blocks and its start permit has crossed.
+     - after the phy reset, each enabled lane sends fill blocks until its
+       FIFO holds ``LANE_START_FILL`` + ``LANE_JOIN_LEAD`` blocks and its
+       start permit has crossed.
        After the core reset every lane is disabled until ``LANE_ENABLE`` is
        written
 

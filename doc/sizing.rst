@@ -456,10 +456,17 @@ in the FIFO to cover the synchronizer delay, so with three-cycle synchronizers
 the lanes underrun continuously and the walk loses more than its spare. From
 44 blocks on, no lane underruns and the holds fall to the 7.41% spare.
 
+These runs start each lane on its own fill of 24 blocks. The design starts
+lanes together on 39 blocks each (``LANE_START_FILL`` + ``LANE_JOIN_LEAD``,
+see Long marker gaps and joining lanes), which the smaller depths cannot hold
+with a burst in flight. With that start the model gives the same 7.41% of
+holds and no underrun, and lowest fills of 16, 20 and 32 blocks at depths of
+44, 48 and 64.
+
 The lane FIFO holds 64 blocks, the next power of two above 44, which leaves
 20 blocks of margin and keeps the entry pointers plain binary-reflected Gray
-counts. Block pointers are 7 bits (``LANE_FIFO_PTR_BITS``). The start fill
-is 24 blocks (``LANE_START_FILL``).
+counts. Block pointers are 7 bits (``LANE_FIFO_PTR_BITS``). A lane needs 24
+blocks at its start (``LANE_START_FILL``).
 
 Long marker gaps and joining lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -535,8 +542,35 @@ whole crossing start above the highest, and joins in turn could then raise
 the highest step by step. For the same reason the launch starts on the permit
 alone: a joining lane whose positions of the round have not yet been written
 would otherwise wait for ``LANE_START_FILL`` blocks while the others read, and
-start above its level. Lanes enabled together are permitted on their own fill
-of ``LANE_START_FILL`` blocks, which puts them at one level.
+start above its level.
+
+A joining lane also needs blocks to read at once. Lanes at one level hold the
+same fill once the walk's phase between them is taken out, so a lane that
+starts *d* blocks below a lane with a permit holds that lane's fill less *d*.
+Lanes that open while no lane has a permit, and lanes that still wait when the
+last lane with a permit is disabled, therefore start on their own fill of
+``LANE_START_FILL`` + ``LANE_JOIN_LEAD`` = 39 blocks each. Lanes enabled
+together reach it in walk order after the same writes, so they start at one
+level, and a lane that later joins them up to 15 blocks below still holds the
+start fill of 24 at its level. From then on the walk writes about 7% faster
+than the lanes read, and every gap fills the FIFOs, until the highest lane is
+full, as the bound above assumes. A lane of such a start that missed writes
+stands lower and is permitted only once no open lane, with a permit or
+without, stands more than 15 blocks above it, so it starts within the bound
+with 39 blocks or more of its own.
+
+The walk cannot hold for good while such lanes wait for their fill. Once the
+writes decided for a lane are done, the walk holds only while the lane has
+fewer free entries than the five positions of a group, so the lane holds at
+least 59 blocks. Fill and level of two lanes differ by at most one burst of 20
+and 15 blocks of walk order, so the full lane stands within 15 blocks of the
+highest lane unless that one holds 39 blocks or more itself, and one of them
+is permitted.
+
+One case is bounded but not covered by the start fill. If the highest lane of
+a start is disabled before the walk has filled it, a lane that joined it 15
+blocks below becomes the highest, with 24 blocks at its level, and a lane that
+joins this one 15 blocks below starts with 9 blocks at its level.
 
 Pipeline depths
 ---------------

@@ -52,7 +52,9 @@ Parameters and sizes
      - blocks in each lane FIFO
    * - ``LANE_START_FILL``
      - 24
-     - lane FIFO fill at which lanes enabled together are permitted to start
+     - lane FIFO fill, at its level, with which every lane starts. Lanes
+       that start together wait for ``LANE_START_FILL`` +
+       ``LANE_JOIN_LEAD`` blocks each
    * - ``LANE_JOIN_LEAD``
      - 15 blocks
      - level below the highest running lane at which a joining lane is
@@ -470,15 +472,25 @@ with the lane's reads, so the levels of lanes that read keep their
 differences, and the level of a lane not yet reading stays fixed while the
 others fall.
 
-A lane counts as enabled together with the others when no enabled lane with a
-running FIFO had its permit in the last cycle before its own FIFO ran. The
-permit of an enabled lane whose FIFO runs is set:
+An open lane is an enabled lane whose FIFO runs. A lane is fresh if no open
+lane had its permit in the last cycle before its own FIFO ran, or if a cycle
+passes in which no open lane has its permit while it waits. The permit of an
+open lane is set:
 
-* for a lane enabled together with the others, or while no other such lane
-  has its permit, once its fill as the write side sees it reaches
-  ``LANE_START_FILL``,
+* for a fresh lane, or while no open lane has its permit, once its own fill
+  as the write side sees it reaches ``LANE_START_FILL`` + ``LANE_JOIN_LEAD``
+  (39 blocks) and its level is at most ``LANE_JOIN_LEAD`` blocks below the
+  level of every open lane,
 * otherwise once its level is at most ``LANE_JOIN_LEAD`` blocks below the
-  level of every enabled lane with a running FIFO and a permit.
+  level of every open lane with a permit.
+
+Lanes enabled together are fresh and each starts on its own fill, which puts
+them at one level. A lane whose FIFO runs later has missed writes and stands
+lower. If it is fresh it waits until the lanes above it have read down to
+within ``LANE_JOIN_LEAD`` of it, and otherwise it joins by the second rule.
+Lanes that still wait when the last lane with a permit is disabled become
+fresh. The sizing document (Long marker gaps and joining lanes) derives the
+start fill and the bound that follow.
 
 The permit clears when the lane is disabled or its FIFO leaves the running
 state. While a joining lane waits for its permit the walk writes it like the
