@@ -95,9 +95,8 @@
    "+test=short +seed=1",
    "+test=calswitch +seed=1",
    "+test=region,damaged +seed=1",
-   "+test=lanes,lanejoin,joinchain +seed=1",
-   "+test=resets,lanequiet,fabflag +seed=1",
-   "+test=lanestart,lanehandover +seed=1"
+   "+test=lanes,lanejoin,joinchain,lanestart,lanehandover +seed=1",
+   "+test=resets,lanequiet,fabflag +seed=1"
   ],
   "timescale": "1ns/1ps"
  },
