@@ -466,6 +466,11 @@ ratio falls below the limit:
      - 58.24
      - 17.8%
      - 2.00
+   * - route-14a
+     - 10.04 (2.04)
+     - 57.80
+     - 17.4%
+     - 1.73
 
 The shut trees of the refill and encoder branches leak 0.12 and 0.08 mW
 (0.36 mW together on route-13a), and SLVT cells leak 1.59 of the 2.08 mW.
@@ -473,3 +478,17 @@ The walk (1.09 mW) and the placement (0.98 mW) are now the largest idle
 consumers after the ungated tree. The same placement and routing measured
 before the new lane centring, which changed about 540 cells' threshold
 class, gave 17.8% as well (idle 10.34 mW, full load 58.22 mW).
+
+Route-14a, the layout of the lane start permit of fresh lanes
+(runs/route-14.rst), keeps the ratio within the limit:
+
+::
+
+   PASS SS: idle/workload standard-cell power 17.4% (idle 10.04 mW, full load 57.80 mW), limit 18%
+   REPORT TT: idle/workload standard-cell power 14.5% (idle 9.97 mW, full load 68.98 mW), not judged
+   REPORT FF: idle/workload standard-cell power 14.4% (idle 12.89 mW, full load 89.35 mW), not judged
+
+The ungated core tree took 1.73 mW in idle against 2.00 mW on route-13d, and
+the placement 0.99 mW against 0.98 mW. The fresh flags and the new compares
+hold still in idle, since every lane has its permit and the
+compare inputs are held at zero.

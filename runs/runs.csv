@@ -63,3 +63,4 @@ route-13a,c730082,final,8,127896,151249,15.0,0.0,8.6,16,0,31538,runs/route-13.rs
 route-13b,48951bd,final,8,127896,152883,15.0,0.0,9.2,13,0,31262,runs/route-13.rst
 route-13c,f6c9f62,final,8,127896,151249,15.0,0.0,8.6,16,0,31538,runs/route-13.rst
 route-13d,9cb11a0,final,8,127896,152883,15.0,0.0,9.2,13,0,31262,runs/route-13.rst
+route-14a,4ebd0dc,final,8,127636,152254,15.0,0.0,10.0,27,0,31209,runs/route-14.rst
