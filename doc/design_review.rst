@@ -11,7 +11,7 @@ from the idle ratio at SS.
 
 The result column gives the outcome of the bench runs of the release
 (``CLIENTS`` = 8, seed 1, in sign-off's bench check), of the model tests and
-of the flow checks on route-13d, the layout of this tree, where a row names
+of the flow checks on route-14a, the layout of this tree, where a row names
 no other run. Every bench run and every model test passes, and so does every
 flow check below.
 
