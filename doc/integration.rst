@@ -487,6 +487,14 @@ Known limits
   count that the requirements accept, and is sized for it. The trial
   synthesis gave about 117,000 cells (Lantana-FETX sizing), and the current
   layout's counts are in the Lantana-FETX overview (Targets and results).
+* A lane can start with less than the start fill at its level in one case
+  (Lantana-FETX sizing, Long marker gaps and joining lanes): the first lane
+  of a start is disabled while a lane that joined it is still being filled
+  and a further lane joins that one. Without marker gaps the walk writes
+  about 8% more than the lanes read until they are full, so it adds the 40
+  blocks of a FIFO in under 500 core cycles. Software that waits 1 us
+  (1,350 core cycles) after a ``LANE_ENABLE`` write before it disables a
+  lane does not meet the case.
 * Timing into and out of ``fakeregfile_128x64`` rests on its typical-only
   model with a derate, so figures on those paths and the static drop are
   estimates.
