@@ -104,3 +104,9 @@ On the same layout every target script passed:
 
 ``make signoff`` from a clean clone, the release run, was not made for this
 layout.
+
+Later commits change only the bench's comments (8d14474) and move its lane
+order shuffle into one task (7000667). The simulator gives byte-identical
+output for ``lanestart`` and ``lanehandover`` at seeds 1 and 2 before and
+after, and ``make bench`` (lock, design, bench, coverage and mutants) passed
+at 7000667; the whole sign-off was not repeated.
